@@ -369,6 +369,16 @@ There are eight chains, stitched by location after global placement:
      - the whole ``pclk`` domain, which is far shorter than the ``clk``
        chains and is not balanced against them
 
+Once the clock tree is built, each chain is put in a new order between its
+first and its last flop (``flow/scan_reorder.tcl``): the flops are grouped by
+the clock leaf net that drives them, the groups follow each other nearest
+first, and so do the flops within a group. A link between two flops of one
+leaf needs no hold buffer, because they are clocked within a few picoseconds
+of each other. On the tree of run 5, 2,891 of the 10,274 links joined flops of
+one leaf, and the hold repair put buffers on 2,103 of the others; in the new
+order 9,212 links join flops of one leaf. A chain keeps its flops, so the
+chains' lengths do not change.
+
 No chain mixes the two clocks, so no lockup latch is needed, and no chain ends
 on the first stage of a synchroniser. The SRAMs are not scanned. The flow's own
 constraints leave ``scan_en`` free, so that shift paths get hold repair, and

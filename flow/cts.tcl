@@ -102,6 +102,9 @@ dict for {inst net} $sram_nets {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Order the scan chains by clock leaf
+source $::env(TWU_ROOT)/flow/scan_reorder.tcl
+
 # Legalise the tree buffers
 estimate_parasitics -placement
 detailed_placement
@@ -124,11 +127,13 @@ puts [format "before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast
 repair_design
 
 # Repair setup, then hold, at both corners
-# The hold margin covers the move from estimated to extracted wires. Setup
-# repair works on the worst paths only. The u_coord paths miss by 300 ps,
-# and a full repair ran 3,000 moves in 15 minutes without moving the WNS.
+# The hold margin covers part of the move from estimated to extracted
+# wires; the routing stage repairs hold again on the global routes, and the
+# ECO on the extracted wires, so 10 ps serve here. Setup repair works on
+# the worst paths only. The u_coord paths miss by 300 ps, and a full repair
+# ran 3,000 moves in 15 minutes without moving the WNS.
 repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -verbose
-repair_timing -hold -hold_margin 15 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

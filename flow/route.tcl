@@ -7,7 +7,9 @@ set_thread_count 8
 # Load the design at both corners, with the tree built
 source $::env(TWU_ROOT)/flow/corners.tcl
 source $::env(TWU_ROOT)/flow/reports.tcl
-read_db $build/4_cts.odb
+# TWU_DETAIL_ONLY starts from the global routes of an earlier run
+set detail_only [info exists ::env(TWU_DETAIL_ONLY)]
+read_db [expr {$detail_only ? "$build/5_1_global_route.odb" : "$build/4_cts.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
@@ -18,19 +20,25 @@ file mkdir $build/reports
 # Keep signals and clocks on M2 to M7
 # M8 and M9 carry only the supply straps.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 carries the rails and the cells' pin access, where the router's markers
+# gathered in run 6, so the global router leaves it half its tracks.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
+
+# Report timing at both corners
+proc report_corners {label} {
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast" $label \
+    [worst_slack -scene slow -max] [total_negative_slack -scene slow -max] \
+    [worst_slack -scene fast -min] [total_negative_slack -scene fast -min]]
+}
+
+if {!$detail_only} {
 
 # Route globally
 # global_route stops with an error while any overflow is left.
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_congestion.rpt -verbose
 
-# Report timing on the global routes
-proc report_corners {label} {
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast" $label \
-    [worst_slack -scene slow -max] [total_negative_slack -scene slow -max] \
-    [worst_slack -scene fast -min] [total_negative_slack -scene fast -min]]
-}
 estimate_parasitics -global_routing
 report_corners "global route"
 
@@ -60,10 +68,15 @@ if {[check_antennas -report_file $build/reports/5_antenna_global.txt]} {
   check_placement -verbose
 }
 write_db $build/5_1_global_route.odb
+if {[info exists ::env(TWU_GLOBAL_ONLY)]} {
+  puts "stopping after global routing (TWU_GLOBAL_ONLY)"
+  exit
+}
+}
 
 # Route in detail
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 1 -verbose 1
 
 # Check antennas on the wires
 set antennas [check_antennas -report_file $build/reports/5_antenna.txt]
