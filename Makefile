@@ -22,7 +22,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := env TWU_ROOT=$(CURDIR) TWU_BUILD=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_splash -threads 4 -exit
 SDC := flow/twu_flow.sdc constraints/twu_func.sdc constraints/twu_ports.sdc constraints/twu_crossings.sdc
-BACKEND_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/twu_backend.sdc $(filter-out flow/twu_flow.sdc,$(SDC))
+BACKEND_SCRIPTS := flow/padding.tcl flow/corners.tcl flow/reports.tcl flow/twu_backend.sdc $(filter-out flow/twu_flow.sdc,$(SDC))
 
 .PHONY: synth floorplan pdn scan place resize ci-flow check-floorplan early cts route eco final gds
 
@@ -60,7 +60,7 @@ early: place
 	signoff run signoff/twu.toml --early $(FLOW_DIR)/4_1_place.odb --out build/signoff/early -j 4
 
 cts: resize
-	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_reorder.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/balance_gates.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/cts.tcl
 
 route: cts

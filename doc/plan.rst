@@ -384,6 +384,31 @@ on the first stage of a synchroniser. The SRAMs are not scanned. The flow's own
 constraints leave ``scan_en`` free, so that shift paths get hold repair, and
 sign-off holds it at 0 in ``func`` by case analysis.
 
+Clock tree
+==========
+
+The tree is built by ``flow/cts.tcl`` in these steps:
+
+1. Each of the 110 clock gates moves to the centre of the registers that it
+   clocks. The placer leaves a gate beside its enable logic, up to 55 um
+   from its registers, and the gates with the first buffers of their
+   branches gathered where detailed routing later failed (run 7).
+2. The eight SRAM clock pins are taken off their nets, so that the tree
+   builder gives them no tree of their own.
+3. The tree is built with ``BUFx12f`` buffers on an M5 wire model
+   (``set_wire_rc -clock -layer M5``), and each SRAM is then hung on the
+   nearest register leaf of its own clock.
+4. The scan chains are put in order by clock leaf (see Scan).
+5. The constraints are read again with the tree built, so that the port
+   budgets count from the mean register arrival.
+6. The gated branches are balanced (``flow/balance_gates.tcl``): a branch
+   whose registers arrive on average more than 10 ps before the mean of all
+   registers of ``clk`` at SS gets a buffer ahead of its gate, in up to six
+   rounds. Late branches stay as they are.
+7. Slew, setup and hold are repaired at both corners.
+
+Clock nets are routed on M4 to M7.
+
 .. include:: plan_control.rst
 
 =========

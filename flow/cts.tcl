@@ -18,6 +18,41 @@ file mkdir $build/reports
 # The platform's clock estimate is 51 ohm/um, where M5 has 19.
 set_wire_rc -clock -layer M5
 
+# Move each clock gate to the centre of its registers
+# The placer puts a gate beside the logic of its enable: on the placement of
+# run 4, 69 of the 110 gates stood more than 15 um from the centre of their
+# registers, up to 55 um, and they gathered with their branches' first tree
+# buffers in the bins where the router's markers gathered (run 7). A gate at
+# its registers' centre starts a short branch there; its enable wire grows
+# instead.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "clock gates moved to their registers' centre: $gates_moved"
+
 # Take the SRAM clock pins off their nets
 # The tree builder would give the SRAMs a macro tree of their own, clocked
 # well ahead of the registers. They join the register tree after it is built.
@@ -115,6 +150,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Balance the gated branches against the mean register arrival
+source $::env(TWU_ROOT)/flow/balance_gates.tcl
 
 # Record the tree
 report_cts -out_file $build/reports/4_cts_tree.txt

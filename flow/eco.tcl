@@ -13,7 +13,8 @@ read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set_routing_layers -signal M2-M7 -clock M2-M7
+source $::env(TWU_ROOT)/flow/padding.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -69,7 +70,10 @@ set setup_margin [expr {5 + max(0.0, [dict get $estimate setup] - [dict get $bef
 set hold_margin [expr {8 + max(0.0, [dict get $estimate hold] - [dict get $before hold])}]
 puts [format "repair margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 0 -verbose
+# Every violating endpoint is repaired, by sizing and threshold swaps only:
+# a new buffer on the routed design needs a place and a route of its own.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalise the new and resized cells around the others

@@ -24,7 +24,7 @@ check() {
 }
 
 # Run the sign-off command with every check, in both modes
-check signoff signoff run signoff/twu.toml -j 8
+check signoff signoff run signoff/twu.toml -D flow="$flow" -j 8
 
 # Run the project's own checks on the final layout and the RTL
 check scan tests/scan/run.sh "$flow/6_final.odb"
