@@ -83,11 +83,12 @@ if {[info exists ::env(TWU_GLOBAL_ONLY)]} {
 }
 
 # Route in detail
-# The router stops after route_iterations iterations. Runs 6 and 7 did not
-# converge (21,014 and 15,561 markers in the third iteration, each taking 35
-# to 50 minutes), so the first full pass takes the routed design with its
-# markers on to the ECO, the GDS and sign-off, whose routing and drc checks
-# report them.
+# The router stops after its iteration numbered route_iterations, counted
+# from 0, so 2 gives three iterations. Runs 6 and 7 did not converge
+# (21,014 and 15,561 markers in the third iteration, each taking 35 to 50
+# minutes), so the first full pass takes the routed design with its markers
+# on to the ECO, the GDS and sign-off, whose routing and drc checks report
+# them.
 set route_iterations 2
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
   -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1

@@ -73,8 +73,27 @@ fill or SRAMs.
      - 0
      - 21,298 after iteration 2, 21,014 in iteration 3
      - not measured
+   * - 7
+     - f8a9439 and trials
+     - global route and detailed route (trials)
+     - -55.4 at the tree, -83.4 at global route (trial A)
+     - -0.76 at the tree
+     - +8.3 at the tree
+     - 0
+     - 15,803 after iteration 2 (trial A)
+     - not measured
+   * - 8
+     - b129b91
+     - detailed route, three iterations
+     - -58.4 at the tree, -104.8 at global route
+     - -0.87, -9.80
+     - -1.6 at the tree, +4.5 at global route
+     - 0
+     - 16,082 after iteration 2
+     - not measured
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
-`Run 6 <r06_routing.rst>`_.
+`Run 6 <r06_routing.rst>`_, `Run 7 <r07_routing_relief.rst>`_,
+`Run 8 <r08_first_full_pass.rst>`_.

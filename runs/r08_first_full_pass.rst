@@ -1,0 +1,102 @@
+=============================
+Run 8: the first full pass
+=============================
+
+Run on commit b129b91 in a build folder of its own, from the placement of
+run 4 (the scripts of ``make place`` and ``make resize`` have not changed
+since). Each stage is the script that ``make`` runs, started by hand with
+``TWU_BUILD`` set to that folder, because the content stamps of
+``build/flow`` then held the results of a trial of run 7.
+
+Clock tree
+==========
+
+The 110 clock gates moved to the centre of their registers, the chains were
+put in order by clock leaf (9,212 of 10,274 links within one leaf), and the
+gate balance gave 170 buffers to gated branches in five rounds, after which
+the earliest branch was 9.7 ps before the register mean at SS. The tree
+builder is the same as in run 5.
+
+Clock arrival at the registers (``reports/4_cts_clock.txt``, ps, midway
+between early and late):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 16 14 14 14 18
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean
+     - Min
+     - Max
+     - Spread (trial A)
+   * - clk
+     - SS
+     - all 10,193
+     - 422.7
+     - 399.0
+     - 464.5
+     - 65.4 (80.5)
+   * - clk
+     - SS
+     - gated 6,313
+     - 421.0
+     - 399.0
+     - 464.5
+     - 65.4 (80.5)
+   * - clk
+     - SS
+     - ports 432
+     - 426.0
+     - 407.5
+     - 442.2
+     - 34.8 (34.6)
+   * - clk
+     - FF
+     - all 10,193
+     - 251.1
+     - 233.5
+     - 275.4
+     - 41.9 (55.1)
+
+After repair at the tree: setup -58.4 ps, TNS -0.87 ns at SS; hold -1.6 ps
+(TNS -4.4 ps) at FF and +15.7 ps at SS; 3,020 hold buffers for 1,190
+endpoints.
+
+Global routing
+==============
+
+Legalising with one site of padding moved cells by 0.5 um on average and
+20.1 um at most. Global routing had no overflow::
+
+   Total          4082041       1084106           26.56%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 809407 um
+   global route: setup WNS -106.5 ps, TNS -9916.3 ps at slow; hold WNS -7.9 ps, TNS -27.1 ps at fast
+   after repair: setup WNS -104.8 ps, TNS -9800.0 ps at slow; hold WNS 4.5 ps, TNS 0.0 ps at fast
+
+Detailed routing
+================
+
+The router ran on 8 threads with its iterations bounded (``route_iterations``
+= 2 in ``flow/route.tcl``, three iterations counted from 0)::
+
+   [INFO DRT-0199]   Number of violations = 44896.
+   [INFO DRT-0199]   Number of violations = 16082.
+
+   Viol/Layer (first iteration)
+                       M2     M3     M4     M5
+   eolKeepOut       11532   2705   3082    624
+   Recheck           5492   3709   1144    283
+   Short             3020   1409   1034    312
+   EOL               2184    838    581    113
+   Metal Spacing     1064   2348    748    385
+
+The first iteration took 37 minutes at a peak of 30.3 GB, about as many
+markers as trial A of run 7 (46,216) without the padding, the gate moves
+and the balance. Padding, moving the gates out of the marker places and
+leaving half of M2 to the cells did not change the picture of run 7: the
+markers are not where the cells are densest, but where the directory's
+read multiplexers (327 ``OA22x2`` in one 10 um bin) and the collector's
+logic hold 3,100 to 3,700 pins per 100 um2, and their signal wires crowd
+M2 to M5 there while global routing still reports free tracks.
