@@ -94,9 +94,17 @@ The router ran on 8 threads with its iterations bounded (``route_iterations``
 
 The first iteration took 37 minutes at a peak of 30.3 GB, about as many
 markers as trial A of run 7 (46,216) without the padding, the gate moves
-and the balance. Padding, moving the gates out of the marker places and
-leaving half of M2 to the cells did not change the picture of run 7: the
-markers are not where the cells are densest, but where the directory's
-read multiplexers (327 ``OA22x2`` in one 10 um bin) and the collector's
-logic hold 3,100 to 3,700 pins per 100 um2, and their signal wires crowd
-M2 to M5 there while global routing still reports free tracks.
+and the balance. The second iteration's marker report places 11,729 of its
+13,741 markers in y = 40 to 70 um, in the same 10 um bins as in trial A
+(x = 20 to 40 um: 2,154, 1,603, 1,277 and 776 markers), and names nets and
+cells of the directory 15,885 times and of the collector 4,249 times. So
+padding, moving the gates out of those bins and leaving half of M2 to the
+cells did not change the picture of run 7: the markers are not where the
+cells are densest, but where the directory's read multiplexers (327
+``OA22x2`` in one 10 um bin of trial A) and the collector's logic hold
+3,100 to 3,700 pins per 100 um2, and their signal wires crowd M2 to M5
+there while global routing still reports free tracks. What is left to try
+is to give that logic more room than the placer's density target does
+(a region of lower density over the directory's multiplexers, or a wider
+spread of its read logic), and global-route adjustments high enough on M2
+to M4 that the global router sees the shortage there.
