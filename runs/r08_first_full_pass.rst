@@ -108,3 +108,17 @@ is to give that logic more room than the placer's density target does
 (a region of lower density over the directory's multiplexers, or a wider
 spread of its read logic), and global-route adjustments high enough on M2
 to M4 that the global router sees the shortage there.
+
+The third iteration took 43 minutes (peak 33.2 GB) and ended at 16,135
+markers, as many as after the second, so the router had stopped gaining.
+Its final report holds 13,818 marker entries, 12,374 of them at y = 40 to
+70 um, on M2 (5,682), M4 (3,119), M3 (2,946) and M5 (839). ``5_route.txt``
+of the routed database, after extraction::
+
+   router markers:    16135
+   antenna nets:      0
+   setup at slow:     WNS -95.2 ps, TNS -11809.1 ps
+   hold at fast:      WNS -1.0 ps, TNS -1.0 ps
+
+Setup on the extracted wires is 9.6 ps better than on the global-route
+estimate (-104.8 ps) and 36.8 ps worse than at the tree (-58.4 ps).
