@@ -122,3 +122,33 @@ of the routed database, after extraction::
 
 Setup on the extracted wires is 9.6 ps better than on the global-route
 estimate (-104.8 ps) and 36.8 ps worse than at the tree (-58.4 ps).
+
+ECO, final stage, GDS and views
+===============================
+
+The ECO stage did not run: the routed database came at the end of the
+session's time for runs, so the final stage read the routed database
+(``5_route.odb`` and its SPEF copied to ``5_eco.*``). ``6_final.txt``::
+
+   setup at slow:     WNS -95.2 ps, TNS -11809.1 ps
+   setup at fast:     WNS 202.2 ps
+   hold at fast:      WNS -1.0 ps, TNS -1.0 ps
+   hold at slow:      WNS 17.5 ps
+   slew violations:   328
+   cap violations:    0
+
+The slew misses are the flow's own count (``6_final_electrical.txt``), up to
+121.5 ps over the 320 ps limit, on directory and collector pins in the
+crowded band, where the router detoured.
+
+``scripts/stream_gds.sh`` wrote the GDS (165.9 MB, the SRAMs as empty
+cells, since the kit has no layout for them), and the views were written
+from the final database, each corner's Liberty in a session of its own
+(``twu.lef``, ``twu.v``, ``twu_physical.v``, ``twu_slow.lib``,
+``twu_fast.lib``).
+
+.. image:: r08_route.png
+   :width: 640
+
+The GDS drawn by ``scripts/gds_picture.py`` (M2 to M7 only). The routing
+crowds the band above the SRAM row and over the directory on the left.
