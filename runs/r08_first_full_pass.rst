@@ -112,7 +112,9 @@ to M4 that the global router sees the shortage there.
 The third iteration took 43 minutes (peak 33.2 GB) and ended at 16,135
 markers, as many as after the second, so the router had stopped gaining.
 Its final report holds 13,818 marker entries, 12,374 of them at y = 40 to
-70 um, on M2 (5,682), M4 (3,119), M3 (2,946) and M5 (839). ``5_route.txt``
+70 um, on M2 (5,682), M4 (3,119), M3 (2,946) and M5 (839); by type 7,863
+end-of-line keep-out, 2,652 shorts, 1,858 end-of-line spacing and 1,053
+cut spacing. ``5_route.txt``
 of the routed database, after extraction::
 
    router markers:    16135
@@ -152,3 +154,24 @@ from the final database, each corner's Liberty in a session of its own
 
 The GDS drawn by ``scripts/gds_picture.py`` (M2 to M7 only). The routing
 crowds the band above the SRAM row and over the directory on the left.
+
+Sign-off
+========
+
+``scripts/signoff_all.sh`` (``signoff run signoff/twu.toml -D
+flow=build/exp_c -j 8``, then the project's own checks) was started on the
+final database at 04:34 and had not finished when the session's time for
+runs ended, so this run gives no sign-off verdict.
+
+A probe of global routing
+=========================
+
+To see whether the global router can see the shortage, the tree database
+of this run was routed globally once more, outside the flow, with layer
+adjustments of 0.7 on M2, 0.6 on M3, 0.5 on M4 and 0.3 on M5 to M7, and
+``-allow_congestion``. It overflowed, took the non-default rule off nine
+clock nets of the directory's set gates to relieve the congestion there
+(``GRT-0273``), and was still in its extra iterations after 45 minutes, when
+it was stopped. So with adjustments near these the global router places
+the shortage where the detailed router fails, and the placer can be told
+of it through routability-driven placement.
