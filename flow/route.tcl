@@ -20,9 +20,9 @@ file mkdir $build/reports
 
 # Keep signals on M2 to M7 and clocks on M4 to M7
 # M8 and M9 carry only the supply straps. The tree was built on an M5 wire
-# model, and clock nets routed on M2 and M3 arrived up to 40 ps apart from
-# that estimate at FF (hold WNS -42 ps at global route, against -16 ps with
-# clocks on M4 to M7, run 7).
+# model; with clock nets free to use M2 and M3, hold at FF on the global
+# routes was -42.3 ps before repair, against -15.6 ps with clocks on M4 to
+# M7 (run 7).
 set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 carries the rails and the cells' pin access, where the router's markers
 # gathered in run 6, so the global router leaves it half its tracks.
