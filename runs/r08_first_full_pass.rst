@@ -158,10 +158,56 @@ crowds the band above the SRAM row and over the directory on the left.
 Sign-off
 ========
 
-``scripts/signoff_all.sh`` (``signoff run signoff/twu.toml -D
-flow=build/exp_c -j 8``, then the project's own checks) was started on the
-final database at 04:34 and had not finished when the session's time for
-runs ended, so this run gives no sign-off verdict.
+``scripts/signoff_all.sh`` ran ``signoff run signoff/twu.toml -D
+flow=build/exp_c -j 8`` on the final database, then the project's own checks.
+A first start was stopped with the session, so the whole run was started
+again on the same files and finished in about 31 minutes, with every check
+run in both modes::
+
+   SIGNOFF FAIL twu (not signed off): 7 passed; failed: gatesim, equiv, rtl,
+   structure, crossings, placement, macros, grid, antenna, power, ir, corners,
+   parasitics, sdc, constrained, exceptions, record; open: routing, drc, lvs,
+   slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The sixteen checks from ``gatesim`` to ``exceptions`` failed only on their
+rows in ``signoff/pending``, which stood for checks that had not run: every
+item under them passed, and the rows were taken out. ``record`` failed
+because ``runs/signoff.csv`` had no row, so ``scripts/signoff_all.sh`` now
+passes ``--record``. What the run left open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -95.2 ps at func SS (334 of 21,255 endpoints, TNS -11.81 ns);
+       hold -1.0 ps at FF and -1.9 ps in shift at SS, one endpoint each
+   * - clocks
+     - slew 102.2 ps at TT against 60 on 4 of 10,282 clock pins in the
+       directory; port skew 20.4 ps against 44.45
+   * - electrical
+     - 328 slew misses at SS, worst 441.5 ps against 320
+   * - routing
+     - 15,472 router markers, 2,481 shorts
+   * - drc
+     - 1,163 violations in the 87 windows that the deck ran on
+   * - lvs
+     - 305 shorts, no open net
+
+Power and IR drop passed on the workload's activity: 68.8 mW at TT, of which
+sign-off gives 41.4 mW to the SRAMs and 8.4 mW to the clock tree, and a drop
+of 9.06 mV (1.29%) on VDD and 9.26 mV (1.32%) on VSS against 3%, fed at the 22
+M9 pin shapes of each rail.
+
+The project's own checks on the same database: the scan shift check passed
+(10 passed, 0 failed, every chain's bits back after its length), as did the
+four-state reset check, the latency assertions and the clock report. The
+floorplan check failed, because this build folder holds no floorplan
+database; run on the floorplan of ``build/flow`` and this final database it
+passed. ``scripts/check_floorplan.py`` now names a missing database and
+fails on it, where it aborted before.
 
 A probe of global routing
 =========================

@@ -2,6 +2,7 @@
 #
 # Run as: openroad -python -no_splash -exit scripts/check_floorplan.py BUILD [PLACED_DB]
 
+import os
 import re
 import sys
 
@@ -19,6 +20,10 @@ def verdict(name, ok, detail):
 
 
 def load(path):
+    # A missing database fails the check with its name, before odb aborts on it
+    if not os.path.isfile(path):
+        print(f"FAIL {path}: no such database")
+        sys.exit(1)
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     return database.getChip().getBlock()

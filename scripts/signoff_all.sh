@@ -23,8 +23,9 @@ check() {
   tail -n 3 "$logs/$name.log" | sed 's/^/   /'
 }
 
-# Run the sign-off command with every check, in both modes
-check signoff signoff run signoff/twu.toml -D flow="$flow" -j 8
+# Run the sign-off command with every check, in both modes. --record writes
+# the run's figures to runs/signoff.csv, which sign-off's record check reads.
+check signoff signoff run signoff/twu.toml -D flow="$flow" -j 8 --record
 
 # Run the project's own checks on the final layout and the RTL
 check scan tests/scan/run.sh "$flow/6_final.odb"
