@@ -9,8 +9,8 @@
 # more than balance_tolerance ps earlier than the mean of all registers of
 # clk. Late branches are left as they are.
 #
-# Needs the design loaded at both corners, the constraints read with the
-# tree built and parasitics estimated.
+# Needs the procs of flow/reports.tcl, the design loaded at both corners,
+# the constraints read with the tree built and parasitics estimated.
 
 set balance_tolerance 10.0
 set balance_rounds 6
@@ -18,54 +18,17 @@ set balance_cell BUFx4f_ASAP7_75t_L
 set balance_block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster $balance_cell]
 
-# Mean of the early and the late arrival of a rising clock at a pin, at SS
-proc balance_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
-        lappend times [expr {[$path arrival] * 1e12}]
-      }
-    }
-    $paths finish
-  }
-  if {[llength $times] != 2} {
-    return ""
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
-}
-
-# Registers below a clock net, through buffers only
-proc balance_registers {net} {
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      lappend registers $inst
-    } elseif {[string match BUF* $master]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend registers {*}[balance_registers $output]
-      }
-    }
-  }
-  return $registers
-}
-
 # Clock gates of clk and the registers below each
 set balance_gates [dict create]
 foreach inst [$balance_block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gclk [[$inst findITerm GCLK] getNet]
     if {$gclk ne "NULL"} {
-      dict set balance_gates $inst [balance_registers $gclk]
+      set registers {}
+      foreach pair [clocked_registers $gclk] {
+        lappend registers [lindex $pair 0]
+      }
+      dict set balance_gates $inst $registers
     }
   }
 }
@@ -83,8 +46,9 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set time [balance_latency $pin]
-    if {$time ne ""} {
+    set times [rise_latency $pin]
+    if {[dict exists $times clk slow]} {
+      set time [dict get $times clk slow]
       dict set latency $inst $time
       set sum [expr {$sum + $time}]
       incr count

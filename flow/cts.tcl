@@ -72,28 +72,13 @@ clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer -sink_cluster
   -repair_clock_nets
 
 # Find the register leaves below a clock net
-# Walks down through buffers only. A clock gate or an inverter changes the
-# clock, so a leaf behind one is never a place for an SRAM.
 proc register_leaves {net} {
   set leaves {}
-  set drives_flops 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  foreach pair [clocked_registers $net] {
+    set leaf [lindex $pair 1]
+    if {$leaf ni $leaves} {
+      lappend leaves $leaf
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
-      set drives_flops 1
-    } elseif {[string match BUF* $master]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend leaves {*}[register_leaves [$output getNet]]
-      }
-    }
-  }
-  if {$drives_flops} {
-    lappend leaves $net
   }
   return $leaves
 }

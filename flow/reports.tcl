@@ -33,3 +33,62 @@ proc slack_summary {path {extra {}}} {
   }
   close $report
 }
+
+# Find the latency of a rising clock edge at a pin
+# Each corner's latency is midway between the early and the late arrival,
+# which is also how the port budgets count it.
+proc rise_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set early [dict create]
+  set late [dict create]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+        continue
+      }
+      set time [expr {[$path arrival] * 1e12}]
+      if {$side eq "min"} {
+        dict set early $clock $corner $time
+      } else {
+        dict set late $clock $corner $time
+      }
+    }
+    $paths finish
+  }
+  set latency [dict create]
+  dict for {clock corners} $late {
+    dict for {corner time} $corners {
+      if {[dict exists $early $clock $corner]} {
+        dict set latency $clock $corner [expr {([dict get $early $clock $corner] + $time) / 2.0}]
+      }
+    }
+  }
+  return $latency
+}
+
+# Find the registers below a clock net, with the net that clocks each
+# Walks down through buffers only. A clock gate or an inverter changes the
+# clock, so the walk stops there. A net's own registers follow those of the
+# buffers it drives.
+proc clocked_registers {net} {
+  set found {}
+  set own {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend own [list $inst $net]
+    } elseif {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[clocked_registers $output]
+      }
+    }
+  }
+  return [concat $found $own]
+}

@@ -52,40 +52,6 @@ foreach port [all_outputs] {
 }
 set port_pins [lsort -unique $port_pins]
 
-# Find the latency of a rising clock edge at a pin
-# Each corner's latency is midway between the early and the late arrival,
-# which is also how the port budgets count it.
-proc rise_latency {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set early [dict create]
-  set late [dict create]
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
-        continue
-      }
-      set time [expr {[$path arrival] * 1e12}]
-      if {$side eq "min"} {
-        dict set early $clock $corner $time
-      } else {
-        dict set late $clock $corner $time
-      }
-    }
-    $paths finish
-  }
-  set latency [dict create]
-  dict for {clock corners} $late {
-    dict for {corner time} $corners {
-      if {[dict exists $early $clock $corner]} {
-        dict set latency $clock $corner [expr {([dict get $early $clock $corner] + $time) / 2.0}]
-      }
-    }
-  }
-  return $latency
-}
-
 # Tell whether a clock pin sits behind a clock gate
 proc behind_gate {iterm} {
   if {$iterm eq "NULL"} {
