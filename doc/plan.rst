@@ -625,6 +625,16 @@ and carry pair that the next stage adds (19 stages in place of 15). The
 frozen RTL then met the period within 25 ps at placement, with only the
 filter's u blend failing (runs 2 and 4 in ``runs/``).
 
+The filter's u blend was still the worst setup path at SS in the clock-tree
+database of run 8, at -58.4 ps with 746 ps of cell delay, and after detailed
+routing its row and v-blend stages missed by up to 86 ps. Both blends now leave
+their stages as partial sums of at most five operands, and the filter's last
+stage, which had the slack, adds them. The filter keeps its input register
+and three stages, so its latency and credits stay as given here. In the unit
+synthesis of ``scripts/unit_timing.sh`` the filter's worst slack moved from
+-129.1 ps to -57.3 ps, and about half of the remaining path is the unbuffered
+fanout of a fraction flop, which placement buffers.
+
 The SRAM paths are estimates. The SRAM's clock to ``rd_out`` is 218 ps in its
 typical view, or 240 ps with the 10% derate, so the read-data register in the
 channel has about 560 ps left for the wire. Address, control and write data
@@ -723,7 +733,9 @@ cells, so c = 1,580 and the rule gives 8 entries, which the RTL now uses. The
 count is 1.75 times the estimate. The coordinate unit alone is 28,000 cells
 with its tables, the directory 13,600 and the filter 10,300 (run 1 in
 ``runs/``). The later timing changes moved the filter to 7,700 cells and the
-coordinate unit to about 24,800.
+coordinate unit to about 24,800. The partial sums of the filter's blends then
+raised it from 7,707 to 9,774 cells in the unit synthesis of
+``scripts/unit_timing.sh``.
 
 The collector is built from standard-cell flops only. About five entries are in
 use at one pixel per cycle, so the smallest depth of 8 still sustains the rate,
@@ -787,11 +799,12 @@ orientation, chains, routing layers).
 RTL freeze
 ==========
 
-The RTL is frozen at commit 01fa07c, the last commit that changes ``rtl/``.
-Its placement meets the period within 25 ps at SS (run 4 in ``runs/``), and
-its testbench gives 99.9% line and 99.5% branch coverage, which CI checks
-from the freeze on. A later change to ``rtl/`` needs a reason from a report,
-a review finding or a failing test, and is recorded with that reason.
+The RTL is frozen at commit 01fa07c. Its placement meets the period within
+25 ps at SS (run 4 in ``runs/``), and its testbench gives 99.9% line and
+99.5% branch coverage, which CI checks from the freeze on. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, and
+is recorded with that reason. The partial sums in the filter's blends are such
+a change, made for the setup misses of run 8 (see Timing budget).
 
 The outline is fixed with the RTL. The die is 237.600 by 170.910 um and the
 core L 233.280 by 166.590 um, with the notch of 93.312 by 75.060 um (40.0%

@@ -227,8 +227,10 @@ Filter
 ``twu_filter`` computes the bilinear blend of the specification in three
 stages after its input register. Each product with ``fu`` or ``fv`` is written
 as a sum of texels (or row results) selected by the bits of the fraction, so
-no stage has a subtraction ahead of its adder tree. The integer results are
-the same as those of the specification.
+no stage has a subtraction ahead of its adder tree. Each such sum is split over
+the low and the high four bits of the fraction, so no adder tree has more than
+five operands, and the partial sums are added only in the last stage. The
+integer results are the same as those of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +244,27 @@ the same as those of the specification.
      - Four texels, ``fu``, ``fv`` and the markers, loaded at the collector
        read
    * - 1
-     - ``row_*``
-     - top = t0 + sum of (fu[i] ? t1 : t0) << i over i = 0 to 7, which is
-       t0 * 256 + (t1 - t0) * fu, and bottom the same with t2 and t3
+     - ``row_top``, ``row_bottom`` (two 12-bit halves each), ``row_fv``,
+       ``row_fv_inverted``, ``row_markers``
+     - Half 0 of top = t0 + sum of (fu[i] ? t1 : t0) << i, and half 1 = sum
+       of (fu[i + 4] ? t1 : t0) << i, both over i = 0 to 3, so that top =
+       half 0 + 16 * half 1 = t0 * 256 + (t1 - t0) * fu. The bottom row is
+       formed the same way from t2 and t3.
    * - 2
-     - ``blend_*``
-     - low = top + 32768 + sum of (fv[i] ? bottom : top) << i over i = 0 to 3,
-       and high the same over fv[7:4], each shifted by i
+     - ``blend_part`` (four 16-bit parts), ``blend_markers``
+     - For each half h, part 2h = top h + sum of (fv[i] ? bottom h : top h)
+       << i, and part 2h + 1 = sum of (fv[i + 4] ? bottom h : top h) << i,
+       both over i = 0 to 3
    * - 3
      - ``filt_*``
-     - (low + high * 16) >> 16, which is (top * 256 + (bottom - top) * fv +
-       32768) >> 16
+     - (part 0 + 16 * (part 1 + part 2) + 256 * part 3 + 32768) >> 16,
+       which is (top * 256 + (bottom - top) * fv + 32768) >> 16
+
+The input register also holds ``fu`` inverted (``in_fu_inverted``) for the
+selects of the bottom row, and the row stage holds ``fv`` inverted
+(``row_fv_inverted``) for the selects of parts 2 and 3. Each fraction flop
+then drives half of the selects. The copies are inverted because synthesis
+merges two flops with the same input.
 
 Each stage sits behind a clock gate enabled by the valid bit of the stage
 before it. The pipeline never stalls, because the collector is read only when

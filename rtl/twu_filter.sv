@@ -31,26 +31,27 @@ module twu_filter #(
   logic                   in_valid;
   logic [3:0][31:0]       in_texels;
   logic [7:0]             in_fu;
+  logic [7:0]             in_fu_inverted;
   logic [7:0]             in_fv;
   logic [2:0]             in_markers;
 
   logic                   row_valid;
-  logic [3:0][15:0]       row_top;
-  logic [3:0][15:0]       row_bottom;
+  logic [3:0][1:0][11:0]  row_top;
+  logic [3:0][1:0][11:0]  row_bottom;
   logic [7:0]             row_fv;
+  logic [7:0]             row_fv_inverted;
   logic [2:0]             row_markers;
 
   logic                   blend_valid;
-  logic [3:0][20:0]       blend_low;
-  logic [3:0][19:0]       blend_high;
+  logic [3:0][3:0][15:0]  blend_part;
   logic [2:0]             blend_markers;
 
-  logic [3:0][15:0]       top_next;
-  logic [3:0][15:0]       bottom_next;
-  logic [3:0][20:0]       low_next;
-  logic [3:0][19:0]       high_next;
+  logic [3:0][1:0][11:0]  top_next;
+  logic [3:0][1:0][11:0]  bottom_next;
+  logic [3:0][3:0][15:0]  part_next;
   logic [3:0][23:0]       pixel_sum;
   logic [3:0][7:0]        channel_next;
+  logic [7:0]             fu_bottom;
 
   logic [3:0]             stage_clk;
   logic [CREDIT_BITS-1:0] credits;
@@ -103,56 +104,87 @@ module twu_filter #(
     end
   end
 
-  // input register
+  // Keep an inverted copy of fu for the bottom row, and one of fv in the row
+  // stage for the second u half, so that each copy drives half of the selects
+  // of its fraction. Synthesis would merge a plain copy.
   always_ff @(posedge stage_clk[0]) begin
-    in_texels  <= col_texels;
-    in_fu      <= col_fu;
-    in_fv      <= col_fv;
-    in_markers <= {col_pass_last, col_line_last, col_first};
+    in_texels      <= col_texels;
+    in_fu          <= col_fu;
+    in_fu_inverted <= ~col_fu;
+    in_fv          <= col_fv;
+    in_markers     <= {col_pass_last, col_line_last, col_first};
   end
 
-  // Blend along u as t0 + sum of (fu[i] ? t1 : t0) << i. This equals
-  // t0 * 256 + (t1 - t0) * fu and needs no subtraction ahead of the adder tree.
+  assign fu_bottom = ~in_fu_inverted;
+
+  // Blend along u as t0 + sum of (fu[i] ? t1 : t0) << i, which equals
+  // t0 * 256 + (t1 - t0) * fu and needs no subtraction. Half 0 sums t0 and the
+  // terms of fu[3:0], and half 1 the terms of fu[7:4] at a weight of 16, so no
+  // adder tree of the row stage has more than five operands.
   for (genvar c = 0; c < 4; c++) begin : g_row
+    logic [7:0] texel0, texel1, texel2, texel3;
+
+    assign texel0 = in_texels[0][8*c +: 8];
+    assign texel1 = in_texels[1][8*c +: 8];
+    assign texel2 = in_texels[2][8*c +: 8];
+    assign texel3 = in_texels[3][8*c +: 8];
+
     always_comb begin
-      top_next[c]    = 16'(in_texels[0][8*c +: 8]);
-      bottom_next[c] = 16'(in_texels[2][8*c +: 8]);
-      for (int i = 0; i < 8; i++) begin
-        top_next[c]    = top_next[c] + (16'(in_fu[i] ? in_texels[1][8*c +: 8] : in_texels[0][8*c +: 8]) << i);
-        bottom_next[c] = bottom_next[c] + (16'(in_fu[i] ? in_texels[3][8*c +: 8] : in_texels[2][8*c +: 8]) << i);
+      top_next[c][0]    = 12'(texel0);
+      top_next[c][1]    = '0;
+      bottom_next[c][0] = 12'(texel2);
+      bottom_next[c][1] = '0;
+      for (int i = 0; i < 4; i++) begin
+        top_next[c][0]    = top_next[c][0] + (12'(in_fu[i] ? texel1 : texel0) << i);
+        top_next[c][1]    = top_next[c][1] + (12'(in_fu[i+4] ? texel1 : texel0) << i);
+        bottom_next[c][0] = bottom_next[c][0] + (12'(fu_bottom[i] ? texel3 : texel2) << i);
+        bottom_next[c][1] = bottom_next[c][1] + (12'(fu_bottom[i+4] ? texel3 : texel2) << i);
       end
     end
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    row_top     <= top_next;
-    row_bottom  <= bottom_next;
-    row_fv      <= in_fv;
-    row_markers <= in_markers;
+    row_top         <= top_next;
+    row_bottom      <= bottom_next;
+    row_fv          <= in_fv;
+    row_fv_inverted <= ~in_fv;
+    row_markers     <= in_markers;
   end
 
-  // Blend along v the same way, top * 256 + (bottom - top) * fv, as two partial
-  // sums over the low and high bits of fv. The low sum takes the rounding constant.
+  // Blend each half of the rows along v the same way, top * 256 +
+  // (bottom - top) * fv, split again over fv[3:0] and fv[7:4]. Part 2h + k
+  // holds u half h and v half k and has a weight of 16^(h + k). The parts are
+  // added only in the last stage, which has the slack for it.
   for (genvar c = 0; c < 4; c++) begin : g_blend
-    always_comb begin
-      low_next[c]  = 21'(row_top[c]) + 21'd32768;
-      high_next[c] = '0;
-      for (int i = 0; i < 4; i++) begin
-        low_next[c]  = low_next[c] + (21'(row_fv[i] ? row_bottom[c] : row_top[c]) << i);
-        high_next[c] = high_next[c] + (20'(row_fv[i+4] ? row_bottom[c] : row_top[c]) << i);
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic [7:0] fv_bits;
+
+      if (h == 0) begin : g_direct
+        assign fv_bits = row_fv;
+      end else begin : g_inverted
+        assign fv_bits = ~row_fv_inverted;
+      end
+
+      always_comb begin
+        part_next[c][2*h]   = 16'(row_top[c][h]);
+        part_next[c][2*h+1] = '0;
+        for (int i = 0; i < 4; i++) begin
+          part_next[c][2*h]   = part_next[c][2*h] + (16'(fv_bits[i] ? row_bottom[c][h] : row_top[c][h]) << i);
+          part_next[c][2*h+1] = part_next[c][2*h+1] + (16'(fv_bits[i+4] ? row_bottom[c][h] : row_top[c][h]) << i);
+        end
       end
     end
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    blend_low     <= low_next;
-    blend_high    <= high_next;
+    blend_part    <= part_next;
     blend_markers <= row_markers;
   end
 
-  // add the partial sums and take the top byte
+  // add the parts and the rounding constant, take the top byte
   for (genvar c = 0; c < 4; c++) begin : g_round
-    assign pixel_sum[c]    = 24'(blend_low[c]) + {blend_high[c], 4'b0};
+    assign pixel_sum[c]    = 24'(blend_part[c][0]) + (24'(blend_part[c][1]) << 4) + (24'(blend_part[c][2]) << 4)
+                           + (24'(blend_part[c][3]) << 8) + 24'd32768;
     assign channel_next[c] = pixel_sum[c][23:16];
   end
 

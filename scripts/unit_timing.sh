@@ -53,7 +53,9 @@ seq_lib=$platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
   for lib in "${libs[@]}" "$ram_lib"; do
     echo "read_liberty -lib -ignore_miss_func $lib"
   done
-  echo "read_slang --top $module ${files[*]}"
+  # Drop the RTL assertions as the flow does. Yosys writes them into the netlist
+  # as always blocks, which OpenSTA cannot read.
+  echo "read_slang --ignore-assertions --top $module ${files[*]}"
   echo "hierarchy -check -top $module"
   echo "synth -top $module -flatten -booth -noabc -extra-map $flow/platforms/common/lcu_kogge_stone.v"
   echo "dfflibmap -liberty $seq_lib -dont_use *DFFHQx4*"
