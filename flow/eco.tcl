@@ -119,10 +119,9 @@ puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_repair.rpt
-# The router stops after its iterations 0 and 1, as the routing stage stops
-# after three: the markers that routing left are reported by sign-off's
-# routing and drc checks.
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 1 -verbose 1
+# The router has the routing stage's bound on its iterations, and stops
+# earlier once no marker is left.
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {
   write_db $build/5_eco_failed.odb
   error "unrouted nets left after the ECO route"

@@ -84,12 +84,10 @@ if {[info exists ::env(TWU_GLOBAL_ONLY)]} {
 
 # Route in detail
 # The router stops after its iteration numbered route_iterations, counted
-# from 0, so 2 gives three iterations. Runs 6 and 7 did not converge
-# (21,014 and 15,561 markers in the third iteration, each taking 35 to 50
-# minutes), so the first full pass takes the routed design with its markers
-# on to the ECO, the GDS and sign-off, whose routing and drc checks report
-# them.
-set route_iterations 2
+# from 0, or earlier once no marker is left. Run 8 stopped after the third
+# iteration at 16,135 markers; on the same global routes the later
+# iterations left 7,281, 5,488 and 4,592 (run 9).
+set route_iterations 20
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
   -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1
 
