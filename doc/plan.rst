@@ -803,8 +803,10 @@ The RTL is frozen at commit 01fa07c. Its placement meets the period within
 25 ps at SS (run 4 in ``runs/``), and its testbench gives 99.9% line and
 99.5% branch coverage, which CI checks from the freeze on. A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test, and
-is recorded with that reason. The partial sums in the filter's blends are such
-a change, made for the setup misses of run 8 (see Timing budget).
+is recorded with that reason. The partial sums in the filter's blends (commit
+05d1ffa) are such a change, made for the setup misses of run 8 (see Timing
+budget); with them the clock tree of run 10 misses by 10.6 ps, where run 8
+missed by 58.4 ps.
 
 The outline is fixed with the RTL. The die is 237.600 by 170.910 um and the
 core L 233.280 by 166.590 um, with the notch of 93.312 by 75.060 um (40.0%

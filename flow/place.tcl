@@ -16,7 +16,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 buffer_ports
 
 # Place globally, timing-driven, from the floorplan's seed locations
-global_placement -timing_driven -density 0.70 -skip_initial_place
+# The density is 0.60 because at 0.70 the directory's read logic packed 13
+# bins of 10 um with over 2,000 signal pins each, where the router's markers
+# gathered (runs 7 to 9). At 0.60 none is left (run 10, trial J), at a cost
+# of 15 ps at the tree.
+global_placement -timing_driven -density 0.60 -skip_initial_place
 
 # Stitch the scan chains by location
 source $::env(TWU_ROOT)/flow/scan_chains.tcl

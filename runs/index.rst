@@ -91,9 +91,29 @@ fill or SRAMs.
      - 0
      - 16,082 after iteration 2
      - not measured
+   * - 9
+     - b129b91, bound raised
+     - detailed route of run 8's global routes, stopped in iteration 6
+     - as run 8
+     - as run 8
+     - as run 8
+     - 0
+     - 7,281 after iteration 3, 4,592 after iteration 5
+     - not measured
+   * - 10
+     - 05d1ffa
+     - global route (the flow at 0.70 and trials at 0.60 and 0.65)
+     - +1.2 placed, -10.6 at the tree, -76.3 at global route (0.70); -26.1
+       and -68.4 at 0.60
+     - -0.01, -3.55 (0.70); -0.82, -9.81 (0.60)
+     - +4.4 at the tree, +2.3 at global route (0.70)
+     - 0
+     - not routed
+     - 11,379 (0.70), 11,445 (0.60)
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
 `Run 6 <r06_routing.rst>`_, `Run 7 <r07_routing_relief.rst>`_,
-`Run 8 <r08_first_full_pass.rst>`_.
+`Run 8 <r08_first_full_pass.rst>`_,
+`Run 9 <r09_router_iterations.rst>`_, `Run 10 <r10_filter_partial_sums.rst>`_.
