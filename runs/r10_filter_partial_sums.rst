@@ -53,6 +53,10 @@ Density
      - 41.4 ps
      - 74.3 ps
      - 63.7 ps
+   * - Port registers from their mean at SS, at the tree
+     - 17.8 ps
+     - 30.2 ps
+     - 19.7 ps
    * - Hold buffers at the tree
      - 2,571
      - 2,029
@@ -78,8 +82,10 @@ directory at x = 20 to 60 um, y = 40 to 80 um, where runs 7 to 9 left their
 markers. At 0.60 the directory's read logic spreads into the lower left
 corner, no 10 um bin keeps more than 1,813 signal pins, and the probe's
 overflow halves. That costs 15 ps at the tree and 6 ns of TNS at global
-routing, where the worst path is 8 ps better, and 19% more wire. At 0.65
-the directory keeps most of its overflow.
+routing, where the worst path is 8 ps better, 19% more wire, and a wider
+tree: the port registers lie within 30.2 ps of their mean at SS, inside
+sign-off's 44.45 ps but further than the 17.8 ps at 0.70. At 0.65 the
+directory keeps most of its overflow.
 
 The flow takes 0.60 (``flow/place.tcl``), because the router's time over
 the directory decides whether the flow finishes. On trial J's placement
