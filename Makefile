@@ -1,11 +1,17 @@
 # mainmast-twu
 
 .PHONY: ci
+# The bench's checks and the flow up to placement run side by side, and the
+# three checks on the placed database after it.
 ci:
+	$(MAKE) -j 2 ci-bench ci-place
+
+.PHONY: ci-bench ci-place
+ci-bench:
 	signoff run signoff/twu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
-	$(MAKE) ci-flow
-	$(MAKE) early
-	$(MAKE) check-floorplan
+
+ci-place: place
+	$(MAKE) -j 3 ci-flow early check-floorplan
 
 # Physical design
 # Each stage runs again only when the contents of its inputs change, by the
