@@ -70,11 +70,11 @@ cts: resize
 		$(OPENROAD) flow/cts.tcl
 
 route: cts
-	@$(STAGE) route $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb flow/route.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) route $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/route_settings.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(STAGE) eco $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) eco $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/route_settings.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/eco.tcl
 
 final: eco

@@ -2,7 +2,6 @@
 
 set build $::env(TWU_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
 
 # Load the design at both corners, with the tree built
 source $::env(TWU_ROOT)/flow/corners.tcl
@@ -14,7 +13,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(TWU_ROOT)/flow/route_settings.tcl
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -119,9 +118,7 @@ puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_repair.rpt
-# The router has the routing stage's bound on its iterations, and stops
-# earlier once no marker is left.
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 if {![design_is_routed]} {
   write_db $build/5_eco_failed.odb
   error "unrouted nets left after the ECO route"

@@ -2,7 +2,6 @@
 
 set build $::env(TWU_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count 8
 
 # Load the design at both corners, with the tree built
 source $::env(TWU_ROOT)/flow/corners.tcl
@@ -18,12 +17,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
 file mkdir $build/reports
 
-# Keep signals on M2 to M7 and clocks on M4 to M7
-# M8 and M9 carry only the supply straps. The tree was built on an M5 wire
-# model; with clock nets free to use M2 and M3, hold at FF on the global
-# routes was -42.3 ps before repair, against -15.6 ps with clocks on M4 to
-# M7 (run 7).
-set_routing_layers -signal M2-M7 -clock M4-M7
+source $::env(TWU_ROOT)/flow/route_settings.tcl
+
 # M2 carries the rails and the cells' pin access, where the router's markers
 # gathered in run 6, so the global router leaves it half its tracks.
 set_global_routing_layer_adjustment M2 0.5
@@ -83,11 +78,6 @@ if {[info exists ::env(TWU_GLOBAL_ONLY)]} {
 }
 
 # Route in detail
-# The router stops after its iteration numbered route_iterations, counted
-# from 0, or earlier once no marker is left. Run 8 stopped after the third
-# iteration at 16,135 markers; on the same global routes the later
-# iterations left 7,281, 5,488 and 4,592 (run 9).
-set route_iterations 20
 detailed_route -output_drc $build/reports/5_route_drc.rpt \
   -drc_report_iter_step 1 -droute_end_iter $route_iterations -verbose 1
 
