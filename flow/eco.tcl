@@ -24,12 +24,13 @@ file mkdir $build/reports
 read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
 
-# Print slack at both corners
+# Print slack at both corners, and the slew and capacitance misses
 proc report_corners {label} {
-  set slack [dict create setup [worst_slack -scene slow -max] hold [worst_slack -scene fast -min]]
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast" $label \
-    [dict get $slack setup] [total_negative_slack -scene slow -max] \
-    [dict get $slack hold] [total_negative_slack -scene fast -min]]
+  set slack [dict create setup [worst_slack -scene slow -max] hold [worst_slack -scene fast -min] \
+    slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast; %d slew and %d capacitance misses" \
+    $label [dict get $slack setup] [total_negative_slack -scene slow -max] \
+    [dict get $slack hold] [total_negative_slack -scene fast -min] [dict get $slack slew] [dict get $slack cap]]
   return $slack
 }
 
@@ -39,8 +40,9 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $b
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $build/reports/5_eco_hold_before.txt
 
 # Keep the routed design when nothing fails
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
-  puts "no setup or hold miss, so the ECO changes nothing"
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
+    && [dict get $before slew] == 0 && [dict get $before cap] == 0} {
+  puts "no setup, hold, slew or capacitance miss, so the ECO changes nothing"
   set report [open $build/reports/5_eco.txt w]
   puts $report [format "routed:         setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, no change" \
     [dict get $before setup] [dict get $before hold]]
@@ -50,36 +52,39 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0} {
   exit
 }
 
-# Note every cell's master and place
+# Note every cell's master, place and nets
+# A pin swap or a split net changes a cell's nets and not its master or
+# place, so the nets are compared too.
+proc cell_record {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
 set cells [dict create]
 foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set cells [$inst getName] [cell_record $inst]
 }
 
-# Route globally again for the repair's wire estimates
-# The resizer reads its estimates from the global routes, and the guides
-# stored with the routed design are not complete enough for it (RSZ-0074).
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_eco_congestion.rpt
-estimate_parasitics -global_routing
-set estimate [report_corners "global route estimate"]
-
-# Repair setup, then hold
-# Each margin grows by what the estimate shows over the extracted slack.
-set setup_margin [expr {5 + max(0.0, [dict get $estimate setup] - [dict get $before setup])}]
-set hold_margin [expr {8 + max(0.0, [dict get $estimate hold] - [dict get $before hold])}]
-puts [format "repair margins: setup %.1f ps, hold %.1f ps" $setup_margin $hold_margin]
+# Repair on the extracted wires
+# The resizer times the unchanged nets on the SPEF, and estimates only the
+# nets that it changes. On run 8's routed database this read exactly the
+# whole sign-off run's slack, where the global routes' estimate did not.
 global_route -start_incremental
-# Every violating endpoint is repaired, by sizing and threshold swaps only:
-# a new buffer on the routed design needs a place and a route of its own.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering \
-  -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -verbose
+report_corners "after repair, estimated"
 
 # Legalise the new and resized cells around the others
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_record $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -92,29 +97,42 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Drop the wires of every net on a changed cell
+# Drop the wires of every net on a new, changed, moved or removed cell
+# Both the nets that such a cell had and the ones it has now are routed
+# again, so that a net that lost a pin loses the wire to it too.
 set changed 0
 set nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  set now [cell_record $inst]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+    dict unset cells $name
     continue
   }
   incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+  foreach {pin net_name} [lindex $now 2] {
+    dict set nets $net_name 1
   }
 }
-dict for {name net} $nets {
+# The cells left in the record are the changed and the removed ones
+dict for {name record} $cells {
+  foreach {pin net_name} [lindex $record 2] {
+    dict set nets $net_name 1
+  }
+}
+set rerouted 0
+foreach net_name [dict keys $nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+puts "ECO: $changed cells new, resized, moved or reconnected, $rerouted nets to route again"
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_repair.rpt
@@ -139,10 +157,10 @@ read_spef -corner fast $build/5_eco.spef
 set after [report_corners "after the ECO"]
 set report [open $build/reports/5_eco.txt w]
 foreach channel [list stdout $report] {
-  puts $channel [format "before:         setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-    [dict get $before setup] [dict get $before hold]]
-  puts $channel [format "after:          setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-    [dict get $after setup] [dict get $after hold]]
+  foreach {label slack} [list before $before after $after] {
+    puts $channel [format "%-15s setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, %d slew and %d capacitance misses" \
+      "$label:" [dict get $slack setup] [dict get $slack hold] [dict get $slack slew] [dict get $slack cap]]
+  }
   puts $channel "changed cells:  $changed"
   puts $channel "router markers: $markers"
   puts $channel "antenna nets:   $antennas"
