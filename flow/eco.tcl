@@ -79,6 +79,20 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [cell_record $inst]
 }
 
+# Keep the clock network as the tree stage built it
+# In run 11 the ECO's router stopped with DRT-0206 (a broken connection)
+# on the clock input net clk, from its port to the tree's first buffer.
+# Whether the repair had changed that net is not known; now no repair
+# changes a clock net, though the router may still route one again.
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    incr clock_nets
+  }
+}
+puts "ECO: $clock_nets clock nets kept as they are"
+
 # Repair on the extracted wires
 # The resizer times the unchanged nets on the SPEF, and estimates only the
 # nets that it changes. On run 8's routed database this read exactly the
@@ -145,7 +159,12 @@ puts "ECO: $changed cells new, resized, moved or reconnected, $rerouted nets to 
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $build/reports/5_eco_congestion_repair.rpt
-detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+# The legalised and repaired design is kept, so that a failed route can be
+# run again without the repair.
+write_db $build/5_eco_placed.odb
+if {[catch {detailed_route -output_drc $build/reports/5_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+  error "the ECO route stopped ($message); the design before it is in 5_eco_placed.odb"
+}
 if {![design_is_routed]} {
   write_db $build/5_eco_failed.odb
   error "unrouted nets left after the ECO route"
