@@ -2,6 +2,9 @@
 Runs
 ====
 
+``runs/signoff.csv`` holds the figures of the latest whole sign-off run,
+written by ``signoff run --record`` from ``scripts/signoff_all.sh`` (run 11).
+
 Each row is one run of the flow. Timing is setup at SS unless noted, with
 ideal clocks before the clock tree. Area is standard-cell area without taps,
 fill or SRAMs.
@@ -110,10 +113,21 @@ fill or SRAMs.
      - 0
      - not routed
      - 11,379 (0.70), 11,445 (0.60)
+   * - 11
+     - 211e322 (placement and tree of 05d1ffa)
+     - detailed route; the ECO's route stopped (DRT-0206); final stage, GDS
+       and the whole sign-off run on the routed database without the ECO
+     - -107.1 routed; +5.1 estimated after the ECO's repair
+     - -11.39 routed
+     - -15.3 routed (-22.6 with scan_in timed)
+     - 0
+     - 2 router markers after iteration 20
+     - 12,039 (sign-off's cell area)
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
 `Run 6 <r06_routing.rst>`_, `Run 7 <r07_routing_relief.rst>`_,
 `Run 8 <r08_first_full_pass.rst>`_,
-`Run 9 <r09_router_iterations.rst>`_, `Run 10 <r10_filter_partial_sums.rst>`_.
+`Run 9 <r09_router_iterations.rst>`_, `Run 10 <r10_filter_partial_sums.rst>`_,
+`Run 11 <r11_routed.rst>`_.
