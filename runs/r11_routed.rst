@@ -170,10 +170,11 @@ chains), as did the four-state reset check (45 of 45) and the latency check
 (15 of 15).
 
 The ``scan_in`` ports got no input buffer because ``buffer_ports`` in the
-placement stage skips inputs under case analysis, and the functional SDC
-holds ``scan_in`` low. The same case analysis kept every stage before the
-ECO from timing ``scan_in`` for hold; the ECO now does, but has not
-finished. Port skew grew with the wider tree of the 0.60 placement (spread
+placement stage finds them without a load: ``flow/scan_chains.tcl``
+connects each to its chain's first register only after global placement.
+The functional SDC's case analysis on ``scan_in`` kept every stage before
+the ECO from timing it for hold; the backend SDC now frees it, but no run
+has used that yet. Port skew grew with the wider tree of the 0.60 placement (spread
 83.8 ps at SS in the final stage).
 
 .. image:: r11_route.png
