@@ -11,6 +11,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 
+# Time scan_in into the first register of each chain for hold
+# The functional SDC holds scan_in low, so no earlier stage repairs hold
+# from it. The shift mode gives it the same minimum input delay (0), and in
+# run 8 sign-off missed hold there by 1.9 ps at SS (scan_in[2]). Its setup
+# is left to the shift mode, as for scan_en.
+unset_case_analysis [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
@@ -72,10 +80,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the clock network as the tree stage built it
-# In run 11 the ECO's router stopped with DRT-0206 (a broken connection)
-# on the clock input net clk, from its port to the tree's first buffer.
-# Whether the repair had changed that net is not known; now no repair
-# changes a clock net, though the router may still route one again.
+# The repair changed no clock net in run 11 (2,274 cells with and without
+# this), so this only guards the tree against later repairs.
 set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -134,6 +140,14 @@ dict for {name record} $cells {
   foreach {pin net_name} [lindex $record 2] {
     dict set nets $net_name 1
   }
+}
+# The clock input nets, from each clock port to the tree's first buffer,
+# are routed again too. In run 11 the ECO's router stopped in its fourth
+# iteration with DRT-0206, a broken connection on net clk, which no repair
+# had changed; the wires that the routing stage left on it were kept until
+# then.
+foreach port {clk pclk} {
+  dict set nets [[[$block findBTerm $port] getNet] getName] 1
 }
 set rerouted 0
 foreach net_name [dict keys $nets] {

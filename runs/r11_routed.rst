@@ -101,9 +101,11 @@ after iteration 0 (31 minutes), 4,088 after iteration 1 (35 minutes) and
 15 minutes, it stopped with DRT-0206 (``checkConnectivity break, net clk``:
 a piece of the clock input net, from its port at the bottom edge to the
 tree's first buffer ``wire56264``, no longer reached the buffer's pin). The
-stage wrote no database. The ECO now keeps clock nets out of the repair
-(``dont_touch``) and writes the repaired design before it routes (commit
-563a974); it has not run again.
+stage wrote no database. Run again with clock nets kept out of the repair
+(``dont_touch``, commit 563a974), the repair changed the same 2,274 cells,
+so it had not touched net clk. The ECO now also routes the two clock input
+nets again from scratch, and writes the repaired design before it routes;
+that stage was started again at the end of the session.
 
 Sign-off of the routed layout
 =============================
@@ -173,8 +175,7 @@ The ``scan_in`` ports got no input buffer because ``buffer_ports`` in the
 placement stage finds them without a load: ``flow/scan_chains.tcl``
 connects each to its chain's first register only after global placement.
 The functional SDC's case analysis on ``scan_in`` kept every stage before
-the ECO from timing it for hold; the backend SDC now frees it, but no run
-has used that yet. Port skew grew with the wider tree of the 0.60 placement (spread
+the ECO from timing it for hold; the ECO times it. Port skew grew with the wider tree of the 0.60 placement (spread
 83.8 ps at SS in the final stage).
 
 .. image:: r11_route.png
