@@ -184,3 +184,23 @@ the ECO from timing it for hold; the ECO times it. Port skew grew with the wider
 The GDS of run 11 (M2 to M7, ``scripts/gds_picture.py``): the directory's
 dense wiring in the lower left corner, the collector's band above the SRAM
 row, and the notch at the top right left empty.
+
+The ECO, run again
+==================
+
+The ECO of commit 8f7a5ce (the clock input nets routed afresh) ran to the
+end on the same routed database in ``build/flow``: the same repair, 5,042
+nets rerouted, and the router at 29,805, 4,070, 2,802, 215 and 6 markers
+after iterations 0 to 5, then 2 after iteration 20, with no DRT-0206. Its
+report (``reports/5_eco.txt``)::
+
+   before:  setup WNS -107.1 ps at slow, hold WNS -22.6 ps at fast, 923 slew and 0 capacitance misses
+   after:   setup WNS -57.5 ps at slow, hold WNS 7.4 ps at fast, 85 slew and 0 capacitance misses
+   router markers: 2
+
+Setup TNS went from -11.39 ns to -1.24 ns on the extracted wires, 62.6 ps
+short of the repair's estimate (+5.1 ps), since the rerouted nets came out
+longer than estimated. The two markers are again one M4 spacing fault at
+the notch's inner edge (x = 144.23 to 144.29 um, y = 112.70 um). The final
+stage, the GDS, the views and the whole sign-off run on this database have
+not run.
