@@ -114,10 +114,11 @@ fill or SRAMs.
      - not routed
      - 11,379 (0.70), 11,445 (0.60)
    * - 11
-     - 211e322 (placement and tree of 05d1ffa)
-     - detailed route; the ECO's route stopped (DRT-0206); final stage, GDS
-       and the whole sign-off run on the routed database without the ECO
-     - -107.1 routed; +5.1 estimated after the ECO's repair
+     - 211e322 (placement and tree of 05d1ffa); second ECO 8f7a5ce
+     - detailed route; the first ECO's route stopped (DRT-0206); final stage,
+       GDS and the whole sign-off run on the routed database without the
+       ECO; the second ECO finished (not signed off)
+     - -107.1 routed; -57.5 after the second ECO (TNS -1.24 ns, hold +7.4)
      - -11.39 routed
      - -15.3 routed (-22.6 with scan_in timed)
      - 0
