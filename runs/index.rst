@@ -3,7 +3,8 @@ Runs
 ====
 
 ``runs/signoff.csv`` holds the figures of the latest whole sign-off run,
-written by ``signoff run --record`` from ``scripts/signoff_all.sh`` (run 11).
+written by ``signoff run --record`` from ``scripts/signoff_all.sh`` (run 11 after
+the ECO, ``make signoff`` of commit dcb1d33).
 
 Each row is one run of the flow. Timing is setup at SS unless noted, with
 ideal clocks before the clock tree. Area is standard-cell area without taps,
@@ -117,13 +118,14 @@ fill or SRAMs.
      - 211e322 (placement and tree of 05d1ffa); second ECO 8f7a5ce
      - detailed route; the first ECO's route stopped (DRT-0206); final stage,
        GDS and the whole sign-off run on the routed database without the
-       ECO; the second ECO finished (not signed off)
-     - -107.1 routed; -57.5 after the second ECO (TNS -1.24 ns, hold +7.4)
-     - -11.39 routed
+       ECO; the second ECO finished, and make signoff of dcb1d33 ran the
+       whole sign-off run on its layout: SIGNOFF OPEN (not signed off)
+     - -107.1 routed; -57.5 in sign-off after the second ECO (hold +7.4)
+     - -11.39 routed; -1.24 after the ECO
      - -15.3 routed (-22.6 with scan_in timed)
      - 0
-     - 2 router markers after iteration 20
-     - 12,039 (sign-off's cell area)
+     - 2 router markers after iteration 20; 1 in sign-off after the ECO
+     - 12,039 routed, 12,068 after the ECO (sign-off's cell area)
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,

@@ -201,6 +201,76 @@ report (``reports/5_eco.txt``)::
 Setup TNS went from -11.39 ns to -1.24 ns on the extracted wires, 62.6 ps
 short of the repair's estimate (+5.1 ps), since the rerouted nets came out
 longer than estimated. The two markers are again one M4 spacing fault at
-the notch's inner edge (x = 144.23 to 144.29 um, y = 112.70 um). The final
-stage, the GDS, the views and the whole sign-off run on this database have
-not run.
+the notch's inner edge (x = 144.23 to 144.29 um, y = 112.70 um).
+
+Sign-off of the ECO's layout
+============================
+
+``make signoff`` of commit dcb1d33 then ran, in the same build folder, the
+final stage, the GDS, the views and ``scripts/signoff_all.sh`` on the ECO's
+database (``logs/final.log``, ``signoff/own/signoff.log``; 45 minutes in
+all). Sign-off gave::
+
+   SIGNOFF OPEN twu (not signed off): 24 passed; open: routing, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+OPEN means that every check that missed has its row in ``signoff/pending``;
+the design is not signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - After the ECO
+     - Routed, no ECO
+   * - routing
+     - 1 marker (the same M4 fault at the notch, ``pix_tdata[29]``)
+     - 1 marker
+   * - setup at func SS
+     - -57.5 ps, 70 of 21,599 endpoints, TNS -1.24 ns; worst
+       ``u_dir/held_miss_set[3]`` to ``u_dir/row_part[30]``
+     - -107.1 ps, 498 endpoints, TNS -11.39 ns
+   * - hold
+     - met in both modes at every corner: +7.4 ps at FF, +15.6 ps at TT,
+       +26.5 ps at SS
+     - -7.8 ps at func FF; -26.9 ps in shift at SS
+   * - clocks
+     - port skew 48.2 ps at SS (limit 44.45, 7 of 439 port registers over,
+       latest ``u_dir/beat_data[42]``); clock slew 61.0 ps at TT on 1 pin
+       (``u_banks/wr_data[479]``, limit 60)
+     - port skew 48.7 ps, 12 over; clock slew 61.0 ps on 1 pin
+   * - electrical
+     - 85 slew misses at SS, 25 at TT, 24 at FF (worst
+       ``u_dir/entry_tag[761]`` SE, 363.8 ps against 320, on the scan
+       enable tree); ``scan_in[7]`` without an input buffer
+     - 923 slew misses at SS; ``scan_in[0]`` to ``scan_in[7]`` without a
+       buffer
+   * - power, IR drop
+     - 71.1 mW at TT; 1.00% on VDD, 0.92% on VSS (limit 3%)
+     - 71.1 mW; 0.995% and 0.921%
+   * - wire
+     - 785,778 um
+     - 783,919 um
+
+drc (87 windows), lvs, gate-level simulation, equivalence, the RTL proof,
+structure, crossings, placement, macros, grid, corners, parasitics, sdc,
+constrained, exceptions, size, design, bench, coverage and mutants pass;
+so do the project's scan (10 of 10 chains), reset (45 of 45), latency (15
+of 15), floorplan and clock checks. The ECO's hold repair put buffers on
+seven of the eight ``scan_in`` nets.
+
+Of the 69 setup endpoints that miss (a timing run of the project's on the
+same database and SPEF), 28 are in the coordinate unit, 23 in the filter,
+11 in the directory, 4 in the collector and 3 in the ray generator. Their
+clock skew is small (-10.7 ps on average from launch to capture), except
+on two clock-gate enables (-102.0 and -59.3 ps, the gate's clock pin ahead
+of its registers): the misses lie in the data paths, in the nets of
+high-fanout registers such as ``u_dir/held_miss_set[3]`` and the filter's
+``fv_bits[2]``.
+
+.. image:: r11_eco.png
+   :width: 640
+
+The GDS of run 11 after the ECO (M2 to M7, ``scripts/gds_picture.py``).

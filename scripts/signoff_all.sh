@@ -16,6 +16,16 @@ check() {
   echo "== $name: $*"
   if "$@" > "$logs/$name.log" 2>&1; then
     results+=("PASS $name")
+    # The sign-off command exits 0 when every miss has its pending row, and
+    # only its SIGNOFF PASS verdict signs the block off.
+    if [ "$name" = signoff ]; then
+      local verdict
+      verdict=$(grep '^SIGNOFF ' "$logs/$name.log" | tail -n 1)
+      if [ "${verdict#SIGNOFF PASS}" = "$verdict" ]; then
+        results[-1]="NOT SIGNED OFF: ${verdict:-no SIGNOFF verdict in $logs/$name.log}"
+        failed=$((failed + 1))
+      fi
+    fi
   else
     results+=("FAIL $name, see $logs/$name.log")
     failed=$((failed + 1))
