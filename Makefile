@@ -53,7 +53,7 @@ place: scan
 		$(OPENROAD) flow/place.tcl
 
 resize: place
-	@$(STAGE) resize $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_1_place.odb flow/resize.tcl flow/libs.tcl flow/picture.tcl $(SDC) -- \
+	@$(STAGE) resize $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_1_place.odb flow/resize.tcl flow/libs.tcl flow/rc.tcl flow/picture.tcl $(SDC) -- \
 		$(OPENROAD) flow/resize.tcl
 
 ci-flow: place
@@ -66,15 +66,15 @@ early: place
 	signoff run signoff/twu.toml --early $(FLOW_DIR)/4_1_place.odb --out build/signoff/early -j 4
 
 cts: resize
-	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/balance_gates.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/trim_delay.tcl flow/balance_gates.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/cts.tcl
 
 route: cts
-	@$(STAGE) route $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/route_settings.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) route $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/route_settings.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(STAGE) eco $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/route_settings.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) eco $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/route_settings.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/eco.tcl
 
 final: eco

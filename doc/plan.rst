@@ -380,9 +380,12 @@ order 9,212 links join flops of one leaf. A chain keeps its flops, so the
 chains' lengths do not change.
 
 No chain mixes the two clocks, so no lockup latch is needed, and no chain ends
-on the first stage of a synchroniser. The SRAMs are not scanned. The flow's own
-constraints leave ``scan_en`` free, so that shift paths get hold repair, and
-sign-off holds it at 0 in ``func`` by case analysis.
+on the first stage of a synchroniser. The SRAMs are not scanned. Each
+``scan_in`` port drives its chain through an input buffer placed at the
+port when the chains are stitched. The flow's own constraints leave
+``scan_en`` and, from the tree on, ``scan_in`` free, so that shift paths get
+hold repair, and cut their setup paths, which only the shift mode times;
+sign-off holds ``scan_en`` at 0 in ``func`` by case analysis.
 
 Clock tree
 ==========
@@ -397,15 +400,26 @@ The tree is built by ``flow/cts.tcl`` in these steps:
    builder gives them no tree of their own.
 3. The tree is built with ``BUFx12f`` buffers on an M5 wire model
    (``set_wire_rc -clock -layer M5``), and each SRAM is then hung on the
-   nearest register leaf of its own clock.
+   nearest register leaf of its own clock that holds no other SRAM.
 4. The scan chains are put in order by clock leaf (see Scan).
 5. The constraints are read again with the tree built, so that the port
    budgets count from the mean register arrival.
-6. The gated branches are balanced (``flow/balance_gates.tcl``): a branch
+6. The delay chain that the tree builder puts ahead of the free registers'
+   tree is trimmed (``flow/trim_delay.tcl``): a buffer comes out while the
+   free registers arrive later than the gated ones by more than half its
+   delay at SS.
+7. The gated branches are balanced (``flow/balance_gates.tcl``): a branch
    whose registers arrive on average more than 10 ps before the mean of all
    registers of ``clk`` at SS gets a buffer ahead of its gate, in up to six
    rounds. Late branches stay as they are.
-7. Slew, setup and hold are repaired at both corners.
+8. Slew, setup and hold are repaired at both corners, setup on every
+   failing endpoint.
+
+From the setup repair after placement on, the signal wire of every estimate
+is the one of ``flow/rc.tcl``, which run 11's extraction correlated: the
+platform's wire scaled by 1.5 in resistance and 1.1 in capacitance. The
+placement stage keeps the platform's wire, with which its timing-driven
+mode behaves (run 12).
 
 Clock nets are routed on M4 to M7.
 

@@ -10,6 +10,7 @@ source $::env(TWU_ROOT)/flow/reports.tcl
 read_db $build/4_place.odb
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 source $platform/setRC.tcl
+source $::env(TWU_ROOT)/flow/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -100,12 +101,18 @@ proc pin_centre {iterm} {
 }
 
 # Hang each SRAM on the nearest register leaf of its own clock
+# A leaf takes one SRAM at most: in run 11 banks 6 and 7 shared one leaf, and
+# its registers' clock slew reached 61.0 ps at TT, over sign-off's 60.
+set sram_leaves {}
 dict for {inst net} $sram_nets {
   set pin [$inst findITerm clk]
   lassign [pin_centre $pin] pin_x pin_y
   set best $net
   set best_distance -1
   foreach leaf [register_leaves $net] {
+    if {$leaf in $sram_leaves} {
+      continue
+    }
     set driver [net_driver $leaf]
     if {$driver eq "NULL"} {
       continue
@@ -118,6 +125,7 @@ dict for {inst net} $sram_nets {
     }
   }
   $pin connect $best
+  lappend sram_leaves $best
   puts [format "SRAM %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -136,7 +144,9 @@ read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Balance the gated branches against the mean register arrival
+# Trim the free registers' delay chain, then balance the gated branches
+# against the mean register arrival
+source $::env(TWU_ROOT)/flow/trim_delay.tcl
 source $::env(TWU_ROOT)/flow/balance_gates.tcl
 
 # Record the tree
@@ -152,10 +162,12 @@ repair_design
 # Repair setup, then hold, at both corners
 # The hold margin covers part of the move from estimated to extracted
 # wires; the routing stage repairs hold again on the global routes, and the
-# ECO on the extracted wires, so 10 ps serve here. Setup repair works on
-# the worst paths only. The u_coord paths miss by 300 ps, and a full repair
-# ran 3,000 moves in 15 minutes without moving the WNS.
-repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -verbose
+# ECO on the extracted wires, so 10 ps serve here. Setup is repaired on
+# every failing endpoint: with the wire model of flow/rc.tcl the estimate
+# here comes within 12 ps of the extraction on average (run 11's 400 worst
+# endpoints), so these misses are real ones, and each one left here costs a
+# detailed route more in the ECO.
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -11,15 +11,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 
-# Time scan_in into the first register of each chain for hold
-# The functional SDC holds scan_in low, so no earlier stage repairs hold
-# from it. The shift mode gives it the same minimum input delay (0), and in
-# run 8 sign-off missed hold there by 1.9 ps at SS (scan_in[2]). Its setup
-# is left to the shift mode, as for scan_en.
-unset_case_analysis [get_ports scan_in*]
-set_false_path -setup -from [get_ports scan_in*]
-
 source $platform/setRC.tcl
+source $::env(TWU_ROOT)/flow/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
 source $::env(TWU_ROOT)/flow/route_settings.tcl

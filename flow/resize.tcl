@@ -9,6 +9,7 @@ source $::env(TWU_ROOT)/flow/libs.tcl
 read_db $build/4_1_place.odb
 read_sdc $::env(TWU_ROOT)/flow/twu_flow.sdc
 source $platform/setRC.tcl
+source $::env(TWU_ROOT)/flow/rc.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

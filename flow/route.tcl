@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(TWU_ROOT)/flow/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
 file mkdir $build/reports
@@ -36,6 +37,38 @@ if {!$detail_only} {
 # Legalise again with the padding of flow/padding.tcl
 detailed_placement
 check_placement -verbose
+
+# Keep the vertical layers one track pitch off the notch's inner vertical edge
+# In run 11 the router took pix_tdata[29] up the last M5 track beside the
+# notch (x = 144.204 um, 0.068 um from it) and dropped to M4 there, and the
+# via's M4 enclosure stood 0.061 um from the notch's obstruction: the one
+# router marker left after twenty iterations and after the ECO. A strip of
+# 0.1 um on M3, M5 and M7 along that edge leaves the last track free; the
+# pins on the edge (M4, 0.192 um deep) keep two M5 tracks for their vias.
+set block [ord::get_db_block]
+set die_box [$block getDieArea]
+set corner {}
+set points [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  set x [$point getX]
+  set y [$point getY]
+  if {$x != [$die_box xMin] && $x != [$die_box xMax] && $y != [$die_box yMin] && $y != [$die_box yMax]} {
+    set corner [list $x $y]
+  }
+}
+if {$corner eq {}} {
+  error "the die outline has no inner corner"
+}
+lassign $corner notch_x notch_y
+set dbu [$block getDbUnitsPerMicron]
+set guard [expr {round(0.1 * $dbu)}]
+foreach layer {M3 M5 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {$notch_x - $guard}] $notch_y $notch_x [$die_box yMax]
+}
+puts [format "notch edge guard: x %.3f to %.3f um, y %.3f um up, on M3, M5 and M7" \
+  [expr {double($notch_x - $guard) / $dbu}] [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}]]
 
 # Route globally
 # global_route stops with an error while any overflow is left.

@@ -130,6 +130,8 @@ lappend chains $pclk_ordered
 
 # Stitch each chain from scan_in to scan_out
 # SDFHx1 has only QN, so each chain inverts at every stage.
+set scan_in_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 set index 0
 foreach chain $chains {
 
@@ -143,13 +145,28 @@ foreach chain $chains {
   }
   set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
 
-  # Connect scan_in to the first flop
+  # Connect scan_in to the first flop through an input buffer
+  # buffer_ports ran before the chains existed and left scan_in without a
+  # load, so its buffer is made here, at the port, the same cell as the other
+  # input buffers; detailed placement legalises it.
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+  if {[llength [$port_net getITerms]] != 0} {
+    error "scan_in\[$index\] already has a load"
+  }
+  set buffer [odb::dbInst_create $block $scan_in_buffer "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $net
+  set pin_box [$scan_in getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$scan_in_buffer getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$scan_in_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   foreach inst $chain {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]

@@ -18,3 +18,10 @@ set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clo
 # the functional mode scan_en is held low, and in the shift mode both clocks
 # run at 10 ns. Hold from scan_en is still repaired.
 set_false_path -setup -from [get_ports scan_en]
+
+# Free scan_in, so that every stage repairs hold into the chains' first
+# registers, which the shift mode times with the same minimum input delay
+# (0); in run 8 sign-off missed hold there by 1.9 ps in shift at SS, and by
+# 26.9 ps in run 11. Its setup is left to the shift mode.
+unset_case_analysis [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
