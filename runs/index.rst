@@ -126,6 +126,17 @@ fill or SRAMs.
      - 0
      - 2 router markers after iteration 20; 1 in sign-off after the ECO
      - 12,039 routed, 12,068 after the ECO (sign-off's cell area)
+   * - 12
+     - 80c534a
+     - the tree (placement, setup repair and tree by hand, from run 11's
+       scan database); not routed
+     - +0.9 placed (ideal clocks), +3.3 at the tree, on the correlated
+       wire model
+     - 0, 0
+     - +7.1 at the tree
+     - not run
+     - not routed
+     - 11,367 after placement
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
@@ -133,4 +144,4 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 6 <r06_routing.rst>`_, `Run 7 <r07_routing_relief.rst>`_,
 `Run 8 <r08_first_full_pass.rst>`_,
 `Run 9 <r09_router_iterations.rst>`_, `Run 10 <r10_filter_partial_sums.rst>`_,
-`Run 11 <r11_routed.rst>`_.
+`Run 11 <r11_routed.rst>`_, `Run 12 <r12_tree.rst>`_.
