@@ -12,3 +12,19 @@
 # stages that legalise after the tree set the same padding, so that cells
 # placed by the first stay legal.
 set_placement_padding -global -left 1 -right 1
+
+# Leave the scan flops unpadded
+# Their pins are few for their width, and the router's markers gathered at the
+# small cells' M1 pins. On run 12's placement, with the bank and fill
+# registers packed into the SRAM channels, legalisation with every cell padded
+# failed on six directory flops there (DPL-0036); with the flops unpadded it
+# placed every cell.
+set padding_flops {}
+foreach padding_lib [[ord::get_db] getLibs] {
+  foreach padding_master [$padding_lib getMasters] {
+    if {[string match SDFH* [$padding_master getName]]} {
+      lappend padding_flops [$padding_master getName]
+    }
+  }
+}
+set_placement_padding -masters $padding_flops -left 0 -right 0
