@@ -129,12 +129,13 @@ fill or SRAMs.
    * - 12
      - 80c534a
      - the tree (placement, setup repair and tree by hand, from run 11's
-       scan database); not routed
+       scan database), and a trial of global routing without pin access
+       (4ba4008); not routed in detail
      - +0.9 placed (ideal clocks), +3.3 at the tree, on the correlated
-       wire model
-     - 0, 0
-     - +7.1 at the tree
-     - not run
+       wire model; -17.0 at global route
+     - 0, 0; -0.35 at global route
+     - +7.1 at the tree, +9.7 at global route
+     - 0
      - not routed
      - 11,367 after placement
 

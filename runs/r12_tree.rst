@@ -5,11 +5,10 @@ Run 12: a correlated wire model, scan enable out of placement timing
 Run 12 is the flow of commit 80c534a, which adds ``flow/rc.tcl`` and
 ``flow/trim_delay.tcl``, run stage by stage (``place.tcl``, ``resize.tcl``,
 ``cts.tcl``) in a build folder of its own from run 11's scan database (the
-same synthesis, floorplan and grid). It is judged at the tree: global
-routing needs about 26 GB before the router starts (run 11's route stage),
-and a make signoff from a clean checkout of run 11's commit held the
-memory for its detailed route meanwhile. Routing, the ECO and sign-off of
-this flow have not run.
+same synthesis, floorplan and grid). It is judged at the tree and
+in a trial of global routing (below): a make signoff from a clean checkout
+of run 11's commit held the memory for its detailed route meanwhile.
+Detailed routing, the ECO and sign-off of this flow have not run.
 
 The placement estimate against the extraction
 =============================================
@@ -161,6 +160,46 @@ Three changes in ``flow/cts.tcl``:
    * - Gate balance
      - 18 buffers ahead of clock gates
      - 159
+
+Global routing, a trial
+=======================
+
+The routing stage's first part ran on run 12's tree in a trial
+(``route.tcl`` with ``TWU_GLOBAL_ONLY``, four threads), without
+``pin_access``, whose router database needs about 26 GB (run 11), and with
+the memory held to 7 GB. Legalisation with every cell padded failed on six
+directory flops in the SRAM channels (DPL-0036); commit 4ba4008 leaves the
+scan flops unpadded, and the trial then placed every cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 12 trial (no pin access)
+     - Run 11 (with pin access)
+   * - Overflow
+     - 0
+     - 0
+   * - Global routes
+     - 786,779 um
+     - 967,765 um
+   * - Usage of M2, M3, M4 (and of all layers)
+     - 51.5%, 34.7%, 33.3% (25.8%)
+     - 59.9%, 49.0%, 41.5% (33.0%)
+   * - Setup at SS on the global routes, before and after repair
+     - -17.0 ps, TNS -0.35 ns; -17.0 ps, TNS -0.35 ns
+     - -77.5 ps, TNS -10.48 ns; -68.4 ps, TNS -9.81 ns
+   * - Hold at FF, before and after repair
+     - -25.8 ps; +9.7 ps (233 hold buffers, 4 slew buffers)
+     - -16.6 ps; +10.0 ps (303 hold buffers, 54 slew buffers)
+
+The global routes' estimate keeps the platform's layer wires. On run 11's
+netlist (its global routing database routed again, without pin access) it
+read -71.8 ps, TNS -11.17 ns, against -107.1 ps, TNS -11.39 ns extracted,
+and scaling the layer wires by 1.3 in resistance and 1.1 in capacitance
+read -132.0 ps, TNS -40.49 ns, so the layer wires stay as they are; the
+total agrees, the worst path does not.
 
 Other changes for the next route
 ================================
