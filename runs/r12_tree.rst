@@ -218,5 +218,9 @@ Other changes for the next route
   track beside the notch (x = 144.204 um) and dropped to M4 there; the via's
   M4 enclosure stood 0.061 um from the notch's obstruction, the one marker
   that twenty router iterations and the ECO left. Not yet routed.
-* The ECO estimates the nets that it changes on ``flow/rc.tcl``'s wire. In
-  run 11 it came out 62.6 ps short of its estimate on the platform's wire.
+* The ECO sources ``flow/rc.tcl`` too, but that bears on its
+  ``repair_design`` only: on a routed design, ``repair_timing`` of the
+  installed OpenROAD sets its parasitics source to detailed routing and
+  estimates the nets that it changes by incremental global routing, on the
+  layer wires. The 62.6 ps by which run 11's ECO fell short of its estimate
+  stays open.
