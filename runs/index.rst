@@ -138,6 +138,16 @@ fill or SRAMs.
      - 0
      - not routed
      - 11,367 after placement
+   * - 13
+     - dcb1d33
+     - make signoff from a clean checkout, to the whole sign-off run: SIGNOFF
+       OPEN (not signed off); every database as in run 11
+     - -57.5 in sign-off (after the ECO)
+     - -1.24
+     - +7.4 in sign-off
+     - 0
+     - 2 router markers; 1 in sign-off
+     - 12,068 (sign-off's cell area)
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
@@ -145,4 +155,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 6 <r06_routing.rst>`_, `Run 7 <r07_routing_relief.rst>`_,
 `Run 8 <r08_first_full_pass.rst>`_,
 `Run 9 <r09_router_iterations.rst>`_, `Run 10 <r10_filter_partial_sums.rst>`_,
-`Run 11 <r11_routed.rst>`_, `Run 12 <r12_tree.rst>`_.
+`Run 11 <r11_routed.rst>`_, `Run 12 <r12_tree.rst>`_,
+`Run 13 <r13_clean_signoff.rst>`_.
