@@ -148,6 +148,16 @@ fill or SRAMs.
      - 0
      - 2 router markers; 1 in sign-off
      - 12,068 (sign-off's cell area)
+   * - 14
+     - ccc0620
+     - make signoff from a clean checkout; in detailed routing when
+       recorded (9 markers after iteration 7)
+     - +3.3 at the tree; -35.1 at global route
+     - -0.48 at global route
+     - +9.6 at global route
+     - 0
+     - 9 router markers after iteration 7 (running)
+     - as run 12
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
@@ -156,4 +166,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 8 <r08_first_full_pass.rst>`_,
 `Run 9 <r09_router_iterations.rst>`_, `Run 10 <r10_filter_partial_sums.rst>`_,
 `Run 11 <r11_routed.rst>`_, `Run 12 <r12_tree.rst>`_,
-`Run 13 <r13_clean_signoff.rst>`_.
+`Run 13 <r13_clean_signoff.rst>`_,
+`Run 14 <r14_clean_route.rst>`_.
