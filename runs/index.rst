@@ -150,13 +150,13 @@ fill or SRAMs.
      - 12,068 (sign-off's cell area)
    * - 14
      - ccc0620
-     - make signoff from a clean checkout; in detailed routing when
-       recorded (9 markers after iteration 7)
-     - +3.3 at the tree; -35.1 at global route
-     - -0.48 at global route
-     - +9.6 at global route
+     - make signoff from a clean checkout: routed; the ECO's router stopped
+       with DRT-1231, so no final stage or sign-off
+     - +3.3 at the tree; -35.1 at global route; -34.9 routed
+     - -0.48 at global route; -0.27 routed
+     - -3.0 routed
      - 0
-     - 9 router markers after iteration 7 (running)
+     - 0 router markers after iteration 9
      - as run 12
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
