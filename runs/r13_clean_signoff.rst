@@ -44,8 +44,8 @@ of at most four threads, and one CI run.
      - sign-off 1,212 s, then the project's own checks
 
 Its routed and ECO databases (``5_route.odb``, ``5_eco.odb``) and its final
-netlist are byte for byte those of run 11 in the working checkout; the GDS
-differs only in its stream header. Every stage's figures equal run 11's,
+netlist are byte for byte those of run 11 in the working checkout; the two GDS files
+differ and were not compared further. Every stage's figures equal run 11's,
 and so does ``runs/signoff.csv`` as sign-off's ``--record`` wrote it.
 Sign-off gave::
 

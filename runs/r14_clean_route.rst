@@ -117,7 +117,9 @@ Its router then stopped in iteration 0 with::
    [ERROR DRT-1231] Pin u_out/skid\[76\]$_DFFE_PP_/SE does not have access point
 
 ``u_out/skid[76]`` is a cell that the ECO neither moved nor reconnected:
-its place (198.288, 90.180 um), its row neighbours and its scan enable
-net's wires are the same in ``5_route.odb`` and ``5_eco_placed.odb``. The
+its place (198.288, 90.180 um) and the cells beside it are the same in
+``5_route.odb`` and ``5_eco_placed.odb``, and its scan enable net
+(``net55531``) still has its wires in both; the wires were not compared
+shape by shape. The
 cause has not been found. ``5_eco_placed.odb`` holds the repaired design
 before that route.
