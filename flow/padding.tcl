@@ -28,3 +28,50 @@ foreach padding_lib [[ord::get_db] getLibs] {
   }
 }
 set_placement_padding -masters $padding_flops -left 0 -right 0
+
+# Leave the cells in the SRAM channels unpadded
+# Each 10 um channel between a pair of SRAMs holds that pair's bank and fill
+# registers beside the fill pins. On the routability-driven placement of the
+# revised RTL, legalisation with the other cells padded failed on ten fill
+# buffer flops and two gates in the channels (DPL-0036): the gates' padding
+# took the room the flops needed. A channel spans the gap between two SRAMs
+# that face each other, up to the top of the lower one.
+set padding_block [ord::get_db_block]
+set padding_macros {}
+foreach padding_inst [$padding_block getInsts] {
+  if {[[$padding_inst getMaster] isBlock]} {
+    set padding_box [$padding_inst getBBox]
+    lappend padding_macros [list [$padding_box xMin] [$padding_box yMin] [$padding_box xMax] [$padding_box yMax]]
+  }
+}
+set padding_macros [lsort -integer -index 0 $padding_macros]
+set padding_gap [expr {12 * [$padding_block getDbUnitsPerMicron]}]
+set padding_channels {}
+foreach padding_left [lrange $padding_macros 0 end-1] padding_right [lrange $padding_macros 1 end] {
+  lassign $padding_left -> left_y0 left_x1 left_y1
+  lassign $padding_right right_x0 right_y0 -> right_y1
+  if {$right_x0 > $left_x1 && $right_x0 - $left_x1 < $padding_gap} {
+    lappend padding_channels [list $left_x1 [expr {max($left_y0, $right_y0)}] $right_x0 [expr {min($left_y1, $right_y1)}]]
+  }
+}
+set padding_channel_cells {}
+foreach padding_inst [$padding_block getInsts] {
+  if {[[$padding_inst getMaster] isBlock] || ![$padding_inst isPlaced]} {
+    continue
+  }
+  set padding_box [$padding_inst getBBox]
+  set padding_x [expr {([$padding_box xMin] + [$padding_box xMax]) / 2}]
+  set padding_y [expr {([$padding_box yMin] + [$padding_box yMax]) / 2}]
+  foreach padding_channel $padding_channels {
+    lassign $padding_channel x0 y0 x1 y1
+    if {$padding_x >= $x0 && $padding_x <= $x1 && $padding_y >= $y0 && $padding_y <= $y1} {
+      lappend padding_channel_cells [sta::find_instance [$padding_inst getName]]
+      break
+    }
+  }
+}
+if {[llength $padding_channels] == 0} {
+  error "no SRAM channel found for the padding"
+}
+set_placement_padding -instances $padding_channel_cells -left 0 -right 0
+puts "padding: [llength $padding_channel_cells] cells in [llength $padding_channels] SRAM channels left unpadded"

@@ -22,7 +22,13 @@ buffer_ports
 # repair (run 16). At 0.70 the directory's read logic packs 16 bins of 10 um
 # with over 2,000 signal pins each (at most 3,007), where the router's
 # markers gathered in runs 7 to 9; at 0.66 8 bins (2,889), for -12.7 ps.
-global_placement -timing_driven -density 0.66 -skip_initial_place
+# The placement is also routability-driven: the timing-driven one of the
+# frozen RTL routed globally only in the router's extra iterations, at 1.71
+# times its wire without pin access, and at 1.86 times, -369.0 ps, with it.
+# Routability-driven, the same density routed globally at 1.54 times its wire
+# (run 14's: 1.53) with no bin over 2,000 pins, for -60.9 ps at placement
+# that the tree stage's repair takes on (run 17).
+global_placement -timing_driven -routability_driven -density 0.66 -skip_initial_place
 
 # Stitch the scan chains by location
 source $::env(TWU_ROOT)/flow/scan_chains.tcl

@@ -13,8 +13,9 @@
 # than the gated ones by more than half a chain buffer's delay. Early gated
 # branches are then buffered by flow/balance_gates.tcl.
 #
-# Needs the procs of flow/reports.tcl, the design loaded at both corners,
-# the constraints read with the tree built and parasitics estimated.
+# Needs the procs of flow/reports.tcl and net_driver of flow/cts.tcl, the
+# design loaded at both corners, the constraints read with the tree built
+# and parasitics estimated.
 
 set trim_block [ord::get_db_block]
 
@@ -27,13 +28,12 @@ set trim_free_net [[$trim_root findITerm Y] getNet]
 set trim_chain {}
 set trim_net [[$trim_root findITerm A] getNet]
 while {1} {
-  set driver NULL
-  foreach iterm [$trim_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set trim_pin [net_driver $trim_net]
+  if {$trim_pin eq "NULL"} {
+    break
   }
-  if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} {
+  set driver [$trim_pin getInst]
+  if {![string match delaybuf_* [$driver getName]]} {
     break
   }
   set trim_chain [linsert $trim_chain 0 $driver]
