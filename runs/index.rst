@@ -194,6 +194,19 @@ fill or SRAMs.
      - not routed in detail
      - 12,426 after placement (b4f3b23)
 
+   * - 18
+     - bd7921b
+     - routability-driven placement of the revised RTL through the tree
+       and a trial of global routing; SRAM channels unpadded for
+       legalisation
+     - -60.9 placed; -75.0 at the tree after repair; -179.8 at global
+       route before repair, -135.2 after the stage's hold and slew repair
+     - -9.57 placed; -65.41 at the tree; -100.94 at global route
+     - +6.1 at the tree; +9.8 at global route
+     - 0, after 9 extra iterations
+     - detailed route started, not ended at the record
+     - not read
+
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
@@ -203,4 +216,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 11 <r11_routed.rst>`_, `Run 12 <r12_tree.rst>`_,
 `Run 13 <r13_clean_signoff.rst>`_,
 `Run 14 <r14_clean_route.rst>`_, `Run 15 <r15_eco_route.rst>`_,
-`Run 16 <r16_miss_path.rst>`_, `Run 17 <r17_miss_path_tree.rst>`_.
+`Run 16 <r16_miss_path.rst>`_, `Run 17 <r17_miss_path_tree.rst>`_,
+`Run 18 <r18_routability.rst>`_.
