@@ -187,8 +187,34 @@ less while M2 carries 58.5%: the overflow that needed the extra iterations is
 local.
 
 Detailed routing of these global routes (the routing stage's script with
-``TWU_DETAIL_ONLY``, 12 threads) was started at 15:30 and had not ended when
-this record was written.
+``TWU_DETAIL_ONLY``, 12 threads, peak about 34 GB) was started at 15:30 and
+ends with the session, unfinished. Its router markers after each iteration,
+beside run 14's, which reached none after its tenth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - After iteration
+     - Run 14
+     - This run
+     - This run's iteration took
+   * - 0
+     - 35,799
+     - 37,778
+     - 39 min
+   * - 1
+     - 8,874
+     - 7,412
+     - 63 min
+   * - 2
+     - 7,752
+     - 6,178
+     - 59 min
+
+The markers fall like run 14's, but each iteration takes about twice as
+long; at this pace the route would take six hours or more, against 1 h 46
+min for run 14.
 
 CI
 ==
