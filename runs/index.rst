@@ -204,7 +204,7 @@ fill or SRAMs.
      - -9.57 placed; -65.41 at the tree; -100.94 at global route
      - +6.1 at the tree; +9.8 at global route
      - 0, after 9 extra iterations
-     - 6,178 markers after the router's third iteration (stopped)
+     - 6,178 markers after the router's third iteration (unfinished)
      - not read
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
