@@ -8,11 +8,14 @@ of routes and at -369.0 ps before repair. A trial there had shown that the
 same placement made routability-driven as well routes globally at 1.54 times
 its wire without pin access. This run makes that the flow's placement
 (commit bd7921b) and takes it through the tree stage and a trial of global
-routing with pin access. Every stage ran with ``make`` in a checkout of
-commit a0e3b4c with the changes of bd7921b, from an empty build folder (the
-machine's build cache was empty at the start), at the flow's pinned thread
-counts; the global routing trial ran the routing stage's script with
-``TWU_GLOBAL_ONLY`` on a copy of the tree's database.
+routing with pin access. Synthesis, placement, repair and the tree ran with
+``make`` in a checkout of commit a0e3b4c with bd7921b's changes to
+``flow/place.tcl`` and ``flow/trim_delay.tcl``, from an empty build folder
+(the machine's build cache was empty at the start), at the flow's pinned
+thread counts. bd7921b's change to ``flow/padding.tcl``, which the tree
+stage does not source, came after the tree and before the trial of global
+routing, which ran the routing stage's script with ``TWU_GLOBAL_ONLY`` on a
+copy of the tree's database.
 
 Placement
 =========
@@ -188,7 +191,7 @@ local.
 
 Detailed routing of these global routes (the routing stage's script with
 ``TWU_DETAIL_ONLY``, 12 threads, peak about 34 GB) was started at 15:30 and
-ends with the session, unfinished. Its router markers after each iteration,
+was stopped unfinished. Its router markers after each iteration,
 beside run 14's, which reached none after its tenth:
 
 .. list-table::
