@@ -216,8 +216,8 @@ beside run 14's, which reached none after its tenth:
      - 59 min
 
 The markers fall like run 14's, but each iteration takes about twice as
-long; at this pace the route would take six hours or more, against 1 h 46
-min for run 14.
+long; at twice run 14's pace the whole route would take about three and a
+half hours, against 1 h 46 min for run 14.
 
 CI
 ==
