@@ -505,7 +505,11 @@ The window presents its oldest missing tap on ``miss_valid``, ``miss_set`` and
 A tap with a pending hit is not presented. The window also presents, as
 ``protect_*``, every tap of the oldest pixel that hits and is not yet granted,
 and on ``bank_wanted`` every bank that a hitting, ungranted tap of either pixel
-selects, from its registers and without ``fill_block``.
+selects, from its registers and without ``fill_block``. ``miss_*`` and
+``protect_*`` are registers of their own, loaded from the window's next state,
+so that in every cycle they hold what the window's registers give while the age
+select stays off the directory's victim choice and candidate load. An assertion
+in the window compares them with its registers in every cycle.
 
 The grant is a single-cycle loop. Its inputs are the window registers and
 ``fill_block``, and each tap keeps a one-hot bank select that is refreshed with

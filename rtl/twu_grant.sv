@@ -199,39 +199,48 @@ module twu_grant (
     end
   end
 
-  // Present the oldest miss
-  logic [1:0]       slot_missing;
-  logic [1:0][4:0]  slot_miss_set;
-  logic [1:0][15:0] slot_miss_tag;
-  logic             miss_slot;
-
-  always_comb begin
+  // Present the oldest miss and protect the hits of the oldest pixel. Both are
+  // functions of the window's registers alone, so they are registered from the
+  // window's next state, to keep the age select off the directory's victim
+  // choice and request candidate. The functions serve the registers and the
+  // checks that compare them with the window at the end of this module.
+  function automatic logic [21:0] oldest_miss(input logic [1:0] v, input logic [1:0][3:0] h,
+                                              input logic [1:0][3:0] pd, input logic [1:0][3:0] g,
+                                              input logic [1:0][3:0][4:0] st, input logic [1:0][3:0][15:0] tg,
+                                              input logic old);
+    logic [1:0]       missing;
+    logic [1:0][4:0]  m_set;
+    logic [1:0][15:0] m_tag;
+    logic             slot;
     for (int p = 0; p < 2; p++) begin
-      slot_missing[p] = 1'b0;
-      slot_miss_set[p] = '0;
-      slot_miss_tag[p] = '0;
+      missing[p] = 1'b0;
+      m_set[p] = '0;
+      m_tag[p] = '0;
       for (int k = 3; k >= 0; k--) begin
-        if (pixel_valid[p] && !hit[p][k] && !pend[p][k] && !granted[p][k]) begin
-          slot_missing[p] = 1'b1;
-          slot_miss_set[p] = set[p][k];
-          slot_miss_tag[p] = tag[p][k];
+        if (v[p] && !h[p][k] && !pd[p][k] && !g[p][k]) begin
+          missing[p] = 1'b1;
+          m_set[p] = st[p][k];
+          m_tag[p] = tg[p][k];
         end
       end
     end
-    miss_slot = slot_missing[oldest] ? oldest : ~oldest;
-    miss_valid = |slot_missing;
-    miss_set = slot_miss_set[miss_slot];
-    miss_tag = slot_miss_tag[miss_slot];
-  end
+    slot = missing[old] ? old : ~old;
+    return {|missing, m_set[slot], m_tag[slot]};
+  endfunction
 
-  // Protect the hits of the oldest pixel
-  always_comb begin
+  function automatic logic [27:0] oldest_protect(input logic [1:0] v, input logic [1:0][3:0] h,
+                                                 input logic [1:0][3:0] g, input logic [1:0][3:0][4:0] st,
+                                                 input logic [1:0][3:0] w, input logic old);
+    logic [3:0]      p_valid;
+    logic [3:0][4:0] p_set;
+    logic [3:0]      p_way;
     for (int k = 0; k < 4; k++) begin
-      protect_valid[k] = pending[oldest][k];
-      protect_set[k] = set[oldest][k];
-      protect_way[k] = way[oldest][k];
+      p_valid[k] = v[old] & h[old][k] & ~g[old][k];
+      p_set[k] = st[old][k];
+      p_way[k] = w[old][k];
     end
-  end
+    return {p_valid, p_set, p_way};
+  endfunction
 
   // Admit a pixel into a free slot
   logic       target;
@@ -274,6 +283,12 @@ module twu_grant (
   end
 
   // The arbitration reads its own copy of the age to keep the fanout of oldest off the loop.
+  logic [1:0] valid_next;
+  logic       oldest_next;
+
+  assign valid_next = rst ? 2'b00 : next_valid;
+  assign oldest_next = rst ? 1'b0 : next_oldest;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pixel_valid <= '0;
@@ -309,20 +324,54 @@ module twu_grant (
   end
 
   // Load or update the tap state of each slot
+  logic [1:0][3:0][4:0]  set_next;
+  logic [1:0][3:0][15:0] tag_next;
+  logic [1:0][3:0]       granted_next;
+  logic [1:0][3:0]       hit_next;
+  logic [1:0][3:0]       pend_next;
+  logic [1:0][3:0]       way_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (alloc && target == p[0]) begin
+          set_next[p][k] = look_set[k];
+          tag_next[p][k] = look_tag[k];
+          granted_next[p][k] = 1'b0;
+          hit_next[p][k] = look_hit_now[k];
+          pend_next[p][k] = look_pend_now[k];
+          way_next[p][k] = look_way_now[k];
+        end
+        else begin
+          set_next[p][k] = set[p][k];
+          tag_next[p][k] = tag[p][k];
+          granted_next[p][k] = granted[p][k] | grant[p][k];
+          hit_next[p][k] = hit_now[p][k];
+          pend_next[p][k] = pend_now[p][k];
+          way_next[p][k] = way_now[p][k];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    set <= set_next;
+    tag <= tag_next;
+    granted <= granted_next;
+    hit <= hit_next;
+    pend <= pend_next;
+    way <= way_next;
+    {miss_valid, miss_set, miss_tag} <= oldest_miss(valid_next, hit_next, pend_next, granted_next,
+                                                    set_next, tag_next, oldest_next);
+    {protect_valid, protect_set, protect_way} <= oldest_protect(valid_next, hit_next, granted_next,
+                                                                set_next, way_next, oldest_next);
     for (int p = 0; p < 2; p++) begin
       if (alloc && target == p[0]) begin
         entry[p] <= alloc_entry;
         for (int k = 0; k < 4; k++) begin
-          set[p][k] <= look_set[k];
-          tag[p][k] <= look_tag[k];
           bank[p][k] <= look_bank[k];
           word[p][k] <= look_word[k];
           half[p][k] <= look_half[k];
-          granted[p][k] <= 1'b0;
-          hit[p][k] <= look_hit_now[k];
-          pend[p][k] <= look_pend_now[k];
-          way[p][k] <= look_way_now[k];
           bank_select[p][k] <= 8'(1) << {look_way_now[k], look_bank[k]};
         end
         for (int q = 0; q < 4; q++) begin
@@ -333,10 +382,6 @@ module twu_grant (
       end
       else begin
         for (int k = 0; k < 4; k++) begin
-          granted[p][k] <= granted[p][k] | grant[p][k];
-          hit[p][k] <= hit_now[p][k];
-          pend[p][k] <= pend_now[p][k];
-          way[p][k] <= way_now[p][k];
           bank_select[p][k] <= 8'(1) << {way_now[p][k], bank[p][k]};
         end
       end
@@ -364,6 +409,16 @@ module twu_grant (
       end
       assert (!(alloc && pixel_valid == 2'b11))
         else $error("pixel admitted into a full window");
+    end
+  end
+
+  // Check that the registered miss and protection equal the window's
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ({miss_valid, miss_set, miss_tag} === oldest_miss(pixel_valid, hit, pend, granted, set, tag, oldest))
+        else $error("registered miss differs from the window's oldest miss");
+      assert ({protect_valid, protect_set, protect_way} === oldest_protect(pixel_valid, hit, granted, set, way, oldest))
+        else $error("registered protection differs from the window's oldest pixel");
     end
   end
 
