@@ -865,6 +865,17 @@ whenever ``fill_tready`` is high and counts the beat a cycle later, because
 ``fill_tvalid`` reached 260 load enables across the four channels within
 its port budget (-47.4 ps at placement).
 
+The RTL is frozen again at commit 8610a08, one timing change later. It
+registers the grant window's ``miss_*`` and ``protect_*`` outputs from the
+window's next state, because the worst setup path at the tree of run 18
+(-75.0 ps) ran from the window's age flop through the oldest pixel's select
+of ``protect_*`` into the directory's victim choice and the ``pick`` that
+loads its 1,024 tag registers; 184 ps of that path lay before the directory.
+The outputs hold in every cycle what the window's registers give, which an
+assertion in the window checks in every cycle. The testbench's figures, its
+99.9% line and 99.6% branch coverage and its 29 of 30 mutants caught did not
+change; the RTL synthesises to 92,051 cells.
+
 The outline is fixed with the RTL. The die is 237.600 by 170.910 um and the
 core L 233.280 by 166.590 um, with the notch of 93.312 by 75.060 um (40.0%
 of the width and 45.1% of the height) at the top right. The L covers
