@@ -78,10 +78,28 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# Repair setup on the global routes, twice
+# The global routes' estimate reads close to the extraction (run 11: TNS
+# -11.17 ns against -11.39 ns extracted), and in run 19 setup fell from
+# -29.1 ps at the tree to -163.6 ps, TNS -51.66 ns here, mostly on gates and
+# flops that drive wires the routes made longer. Each round repairs on the
+# global routes' parasitics, legalises, and routes again only the nets of
+# new and changed cells, keeping the other routes. Routing every net again
+# after each round instead moved unchanged nets too: -95.2 ps, TNS -4.44 ns
+# after the first round and -159.6 ps, TNS -8.69 ns after the second (run
+# 19). Detailed routing then takes the repaired netlist, and the ECO on the
+# extracted wires has less to change and to route again.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_congestion_setup_$round.rpt
+  estimate_parasitics -global_routing
+  report_corners "setup repair round $round"
+}
+
 # Repair slew and hold on the global routes
-# Only the nets of moved and new cells are routed again. Setup is left to
-# the ECO, because every setup move here reroutes globally (ten moves took
-# four minutes) and the worst paths need more than sizing.
+# Only the nets of moved and new cells are routed again.
 repair_design
 global_route -start_incremental
 detailed_placement
