@@ -125,8 +125,8 @@ request. The way turns valid at the edge that ends the cycle in which the
 sixteenth beat is written, or invalid when the burst is discarded (see Bad
 bursts). Each set is clocked through its own ``twu_icg``, enabled by reset,
 ``dir_flush``, the clearing of the recent bits, a request start in that set, a
-beat that may end a burst of that set, a granted read of it, or an offer taken
-from it. The gate opens for a possible burst end rather than for the write
+beat that may end a burst of that set, a granted read of it, an offer taken
+from it, or the clearing of a taken offer's untouched bit. The gate opens for a possible burst end rather than for the write
 itself, so that the bank choice of the fill write stays off the gate enables.
 
 A pixel in the tap register is looked up against the live tags in the cycle
@@ -301,7 +301,12 @@ neighbour.
 
 The neighbour then waits in the stage as the prefetch candidate. If its
 evaluation starts a request or finds the tile pending or valid, the offer is
-taken and the source's untouched bit is cleared at that edge. If it finds the
+taken and the source's untouched bit is cleared at the next edge, from
+registered set and way, which keeps the stage's tag compare and the request
+start off the 64 untouched bits. In the cycle between, the offer choice
+passes over that way (an assertion checks that no offer of it is taken), and
+a fill completion on that way at the edge that takes the offer still sets the
+bit, so offers and requests are those of a clear at that edge. If it finds the
 queue full or no victim, or a demand miss takes the candidate register first,
 the stage empties and the source offers again at its next read. A request
 start that is held back by a burst end or a fill completion is tried again in
@@ -621,8 +626,9 @@ Where requests meet. These meet inside the memory only.
    * - Fill completion and a read in one set in one cycle
      - The fill sets the LRU bit to the other way.
    * - Offer taken and a read of the same untouched tile
-     - The bit clears at the edge that takes the offer. A read in the same
-       cycle offers nothing more, because the stage is busy.
+     - The bit clears at the edge after the one that takes the offer. A read
+       in the same cycle offers nothing more, because the stage is busy, and
+       a read in the next cycle is passed over.
    * - Fill event and ``dir_flush`` in one cycle
      - The flush wins, and the event is neither written nor broadcast.
    * - Allocation and read of the collector in one cycle

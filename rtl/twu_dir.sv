@@ -355,6 +355,10 @@ module twu_dir (
   // Choose an offer from a rotating first bank
   logic       direction_set;
   logic [7:0] offer_here;
+  logic       source_clear;
+  logic       clear_pending;
+  logic [4:0] clear_set;
+  logic       clear_way;
   logic       offer_found;
   logic [2:0] offer_bank;
   logic       offer_take;
@@ -368,6 +372,9 @@ module twu_dir (
         if (read_set[b] == 5'(s) && entry_untouched[s][b / 4]) begin
           offer_here[b] = read_en[b];
         end
+      end
+      if (clear_pending && read_set[b] == clear_set && clear_way == 1'(b / 4)) begin
+        offer_here[b] = 1'b0;
       end
     end
     offer_found = 1'b0;
@@ -958,10 +965,23 @@ module twu_dir (
     end
   end
 
-  // Directory sets, each behind its own clock gate
-  logic source_clear;
-
+  // Clear the untouched bit of a taken offer's source a cycle later, from
+  // registered set and way, to keep the prefetch stage's tag compare and pick
+  // off the sets' registers. The offer choice masks that entry meanwhile, and
+  // a fill completion on the same way at the edge of the offer's end still
+  // wins, so offers and requests are those of a clear at that edge.
   assign source_clear = prefetch_taken | form_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst || dir_flush) begin
+      clear_pending <= 1'b0;
+    end
+    else begin
+      clear_pending <= source_clear && !(event_valid && event_set == source_set && event_way == source_way);
+    end
+    clear_set <= source_set;
+    clear_way <= source_way;
+  end
 
   for (genvar s = 0; s < 32; s++) begin : g_set
     logic             set_pick;
@@ -986,7 +1006,7 @@ module twu_dir (
     assign set_source = (stage == STAGE_EVAL || stage == STAGE_FORM) && source_set == 5'(s);
     assign set_event = event_valid && event_set == 5'(s);
     assign set_closing = head_closing && head_set == 5'(s);
-    assign set_clear = source_clear && source_set == 5'(s);
+    assign set_clear = clear_pending && clear_set == 5'(s);
 
     always_comb begin
       read_way0 = 1'b0;
@@ -1001,8 +1021,9 @@ module twu_dir (
     // choice of the fill write stays off the gate enable. Open it for every
     // candidate and every offer of this set too, not only a picked or taken
     // one, because the victim choice behind pick is too deep for the gate's
-    // early clock.
-    assign set_enable = rst | dir_flush | recent_clear | set_candidate | set_closing | set_source | read_way0 | read_way1;
+    // early clock, and for the delayed clear of an offer's source.
+    assign set_enable = rst | dir_flush | recent_clear | set_candidate | set_closing | set_source | set_clear
+                      | read_way0 | read_way1;
 
     twu_icg set_gate (
       .clk     (clk),
@@ -1028,8 +1049,8 @@ module twu_dir (
           pend[event_way] <= 1'b0;
           untouched[event_way] <= event_done;
         end
-        if (set_clear && !(set_event && event_way == source_way)) begin
-          untouched[source_way] <= 1'b0;
+        if (set_clear && !(set_event && event_way == clear_way)) begin
+          untouched[clear_way] <= 1'b0;
         end
       end
       if (set_pick) begin
@@ -1098,6 +1119,8 @@ module twu_dir (
             else $error("set %0d way %0d is untouched but not valid", s, w);
         end
       end
+      assert (!(offer_take && clear_pending && read_set[offer_bank] == clear_set && clear_way == offer_bank[2]))
+        else $error("offer taken again from set %0d way %0d, whose untouched bit is being cleared", clear_set, clear_way);
       if (pick) begin
         for (int w = 0; w < 2; w++) begin
           assert (!((entry_valid[candidate_set][w] || entry_pend[candidate_set][w])
