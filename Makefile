@@ -32,7 +32,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 OPENROAD := env TWU_ROOT=$(CURDIR) TWU_BUILD=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 	openroad -no_splash -threads 4 -exit
 SDC := flow/twu_flow.sdc constraints/twu_func.sdc constraints/twu_ports.sdc constraints/twu_crossings.sdc
-BACKEND_SCRIPTS := flow/padding.tcl flow/corners.tcl flow/reports.tcl flow/twu_backend.sdc $(filter-out flow/twu_flow.sdc,$(SDC))
+BACKEND_SCRIPTS := flow/padding.tcl flow/clock_keep.tcl flow/corners.tcl flow/reports.tcl flow/twu_backend.sdc $(filter-out flow/twu_flow.sdc,$(SDC))
 
 .PHONY: synth floorplan pdn scan place resize ci-flow check-floorplan early cts route eco final gds
 

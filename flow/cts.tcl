@@ -156,6 +156,9 @@ source $::env(TWU_ROOT)/scripts/clock_report.tcl
 puts [format "before repair: setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
   [worst_slack -scene slow -max] [worst_slack -scene fast -min]]
 
+# Keep the tree's cells out of the repairs
+source $::env(TWU_ROOT)/flow/clock_keep.tcl
+
 # Repair slew and capacitance on the new loads
 repair_design
 

@@ -78,6 +78,9 @@ global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 report_corners "global route"
 
+# Keep the tree's cells out of the repairs
+source $::env(TWU_ROOT)/flow/clock_keep.tcl
+
 # Repair setup on the global routes, twice
 # The global routes' estimate reads close to the extraction (run 11: TNS
 # -11.17 ns against -11.39 ns extracted), and in run 19 setup fell from
