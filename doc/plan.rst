@@ -876,6 +876,17 @@ assertion in the window checks in every cycle. The testbench's figures, its
 99.9% line and 99.6% branch coverage and its 29 of 30 mutants caught did not
 change; the RTL synthesises to 92,051 cells.
 
+The RTL is frozen again at commit a1a58f8. On run 19's global routes, after
+the routing stage's setup repair, the only failing group left was the 64
+untouched bits of the directory's sets (-92.8 ps, TNS -4.90 ns), reached from
+the prefetch stage's source tag select, neighbour compare and request start
+through ``source_clear``. The untouched bit of a taken offer's source now
+clears at the next edge from a registered flag, set and way, and the offer
+choice passes over that way in the cycle between (section Offers of the
+memory chapter). The testbench's figures did not change in any run; coverage
+is 99.92% of lines and 99.57% of branches, and 29 of 30 mutants (18 of 20 in
+control) are caught.
+
 The outline is fixed with the RTL. The die is 237.600 by 170.910 um and the
 core L 233.280 by 166.590 um, with the notch of 93.312 by 75.060 um (40.0%
 of the width and 45.1% of the height) at the top right. The L covers
