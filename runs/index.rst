@@ -207,6 +207,19 @@ fill or SRAMs.
      - 6,178 markers after the router's third iteration (unfinished)
      - not read
 
+   * - 19
+     - 8610a08 RTL, bd7921b and 41059a3 flow
+     - registered miss and protection through the tree; global routing with
+       the routing stage's new setup repair; detailed routing
+     - -1.1 placed; -29.1 at the tree after repair; -163.6 at global route
+       before repair, -92.8 after
+     - -0.001 placed; -0.65 at the tree; -4.94 at global route
+     - +7.3 at the tree; +9.6 at global route
+     - 0, after 6 extra iterations
+     - 0 markers after 9 router iterations (1 h 8 min); -92.1 ps, TNS
+       -4.99 ns extracted
+     - 12,497 after placement
+
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
@@ -217,4 +230,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 13 <r13_clean_signoff.rst>`_,
 `Run 14 <r14_clean_route.rst>`_, `Run 15 <r15_eco_route.rst>`_,
 `Run 16 <r16_miss_path.rst>`_, `Run 17 <r17_miss_path_tree.rst>`_,
-`Run 18 <r18_routability.rst>`_.
+`Run 18 <r18_routability.rst>`_,
+`Run 19 <r19_grant_retiming.rst>`_.
