@@ -220,6 +220,18 @@ fill or SRAMs.
        -4.99 ns extracted
      - 12,497 after placement
 
+   * - 20
+     - a1a58f8 RTL, 6cadec0 flow
+     - delayed untouched clear and the tree's cells kept out of the repairs,
+       through global routing
+     - 0.0 placed; +0.3 at the tree after repair; -41.5 at global route
+       before repair, -26.9 after
+     - 0 placed; 0 at the tree; -1.22 at global route
+     - -6.1 at the tree; +10.0 at global route
+     - 0, after 4 extra iterations
+     - not yet routed in detail
+     - 12,481 after placement
+
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
@@ -231,4 +243,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 14 <r14_clean_route.rst>`_, `Run 15 <r15_eco_route.rst>`_,
 `Run 16 <r16_miss_path.rst>`_, `Run 17 <r17_miss_path_tree.rst>`_,
 `Run 18 <r18_routability.rst>`_,
-`Run 19 <r19_grant_retiming.rst>`_.
+`Run 19 <r19_grant_retiming.rst>`_,
+`Run 20 <r20_untouched_clear.rst>`_.
