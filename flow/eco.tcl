@@ -13,7 +13,9 @@ set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 source $::env(TWU_ROOT)/flow/rc.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops may change size and threshold voltage here, as in the routing
+# stage (flow/route.tcl).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
 source $::env(TWU_ROOT)/flow/route_settings.tcl
 set block [ord::get_db_block]

@@ -14,7 +14,13 @@ read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(TWU_ROOT)/flow/rc.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Scan flops may change size and threshold voltage here (SDFH cells share
+# pins and function; SDFL clocks on the other edge and stays barred). On run
+# 20's repaired global routes the failing paths started at SDFHx1 flops
+# driving long wires, and one more setup repair with SDFH allowed took setup
+# from -26.9 ps, TNS -1.22 ns to +10.1 ps, TNS 0 (155 threshold swaps, 20
+# resizes, 3 buffers), hold then -4.7 ps at FF.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 source $::env(TWU_ROOT)/flow/padding.tcl
 file mkdir $build/reports
 
