@@ -124,6 +124,18 @@ tag flop through the tag select and the neighbour's column adder (a ripple
 of eight ``MAJx2``) into ``neighbour_set``; its launch flop drives 11 fF at
 180 ps of slew (157.5 ps), since scan flops are not resized.
 
+Trial: one more setup repair on a copy of these routes (2 threads, outside
+``make``), with the SDFH scan flops allowed to change size and threshold
+voltage (``SDFL*`` instead of ``SDF*`` in the repairs' dont-use list), then
+the changed nets routed again::
+
+   start: setup WNS -26.9 ps, TNS -1222.4 ps at slow; hold WNS 10.0 ps at fast
+   after repair with SDFHx2-x4: setup WNS 10.1 ps, TNS 0.0 ps at slow; hold WNS -4.7 ps at fast
+
+(155 threshold swaps, 20 resizes, 3 buffers; no flop changed size, so the
+gain is the SLVT scan flops.) Commit 2bfa34b lets the routing stage's and
+the ECO's repairs do this; it was not run through a routing stage here.
+
 Detailed routing of these routes started at 03:44 (12 threads); its
 outcome is not part of this record yet.
 
@@ -136,9 +148,12 @@ What it decided
 * Keeping the tree's cells out of the repairs stays (commit 6cadec0): the
   tree stage's repair moved the two trees' means by 2.5 and 0.6 ps, against
   11.9 and 0.7 ps in run 19.
-* Next, each at a cause seen here: the scan flops that start the failing
-  paths drive long wires at up to 213 ps of slew and cannot be resized,
-  because ``SDF*`` is barred for the repairs as for synthesis; the prefetch
+* The scan flops that start the failing paths drive long wires at up to 213
+  ps of slew and could not be resized, because ``SDF*`` was barred for the
+  repairs as for synthesis. Allowing SDFH closed setup on the global routes
+  in the trial, and the routing stage and the ECO now allow it (commit
+  2bfa34b).
+* Next, each at a cause seen here: the prefetch
   stage's neighbour formation can take another cycle (a change of the
   stage's timing that the pipeline model must follow); and this placement's
   tree is less balanced than run 19's (81 gate balance buffers, spread 77.9
