@@ -223,13 +223,14 @@ fill or SRAMs.
    * - 20
      - a1a58f8 RTL, 6cadec0 flow
      - delayed untouched clear and the tree's cells kept out of the repairs,
-       through global routing
+       through detailed routing
      - 0.0 placed; +0.3 at the tree after repair; -41.5 at global route
        before repair, -26.9 after
      - 0 placed; 0 at the tree; -1.22 at global route
      - -6.1 at the tree; +10.0 at global route
      - 0, after 4 extra iterations
-     - not yet routed in detail
+     - 0 markers after 9 router iterations (1 h 39 min); -35.9 ps, TNS
+       -0.65 ns, hold -4.5 ps extracted
      - 12,481 after placement
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,

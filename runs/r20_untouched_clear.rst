@@ -136,8 +136,22 @@ the changed nets routed again::
 gain is the SLVT scan flops.) Commit 2bfa34b lets the routing stage's and
 the ECO's repairs do this; it was not run through a routing stage here.
 
-Detailed routing of these routes started at 03:44 (12 threads); its
-outcome is not part of this record yet.
+Detailed routing
+================
+
+The router (12 threads, peak 40.5 GB) took these global routes to no marker
+after its ninth iteration, in 1 h 39 min (markers after iterations 0 to 8:
+39,351, 9,292, 7,906, 620, 63, 13, 5, 5, 0); the whole routing stage took
+7,123 s. It reported on the extraction::
+
+   Total wire length = 711478 um.
+   detailed route: setup WNS -35.9 ps, TNS -652.4 ps at slow; hold WNS -4.5 ps, TNS -12.3 ps at fast
+   router markers:    0
+   antenna nets:      0
+
+The extraction reads 9 ps worse than the global routes' estimate in WNS and
+better in TNS (-0.65 against -1.22 ns). The ECO stage was not run on this
+database in this run.
 
 What it decided
 ===============
