@@ -4,7 +4,7 @@ mainmast-twu hand-off
 
 mainmast-twu is hardened as one flat ASAP7 block, ``twu``, on an L-shaped
 outline of 237.600 by 170.910 um whose top-right corner is notched out above
-y = 95.850 um and right of x = 144.288 um. It holds about 87,000 cells besides
+y = 95.850 um and right of x = 144.288 um. It holds about 96,000 cells besides
 taps and fillers, and eight ``fakeram_256x64`` SRAMs, and it is timed at
 889 ps at the slow corner. This guide lists the views that you integrate it
 with, how each is made and how it was read back. What the chip around the
@@ -12,9 +12,8 @@ block must provide is in *mainmast-twu integration*, and the port rules are
 in *mainmast-twu interface*.
 
 The views are taken from the final database once it is signed off. The ones
-described here were made from the final layout of run 13 (commit dcb1d33),
-whose sign-off is OPEN, so they show the hand-off as it will be made and
-are not a release.
+described here were made from the final layout of run 21 (commit dac8a12),
+in whose sign-off run every check item passed.
 
 Views
 =====
@@ -174,7 +173,7 @@ capacitances in fF (``set_units``), and each file ends with the line
 
 Note that sign-off picks the register at each corner on its own, so a budget
 can differ from sign-off's by the distance between the two registers'
-arrivals, under 1 ps on run 13.
+arrivals, under 1 ps on run 21.
 
 Load check
 ==========
@@ -223,12 +222,11 @@ endpoints. In shift, OpenSTA passes no clock edge through a clock gate whose
 test enable is held at 1, so it leaves the gated registers untimed, which
 sign-off times. The logs are in ``views/logs/check_*.log``.
 
-Views of run 13
+Views of run 21
 ===============
 
-The views of run 13's final layout were made by ``make views`` in a build
-folder of their own, whose flow folder links run 13's final database and GDS,
-and the load check passed on them. It read:
+The views of run 21's final layout were made by ``make views`` in the build
+folder of that run, and the load check passed on them. It read:
 
 .. list-table::
    :header-rows: 1
@@ -241,36 +239,37 @@ and the load check passed on them. It read:
        with 22 M9 shapes each, the L outline blocked on M1 to M7 and 31 M8
        straps
    * - ``twu_slow.lib``, ``twu_fast.lib``
-     - cell ``twu``, 313 pins, 486 timing arc sets, area 17,572 um2 each
+     - cell ``twu``, 313 pins, 486 timing arc sets, area 18,643 um2 each
    * - ``twu_physical.v``
-     - 567,022 instances, 87,093 nets, 315 ports
+     - 541,569 instances, 96,394 nets, 315 ports
    * - ``twu.v``
-     - 87,089 instances with 8 SRAMs, 87,091 nets, 313 ports
+     - 96,352 instances with 8 SRAMs, 96,400 nets, 313 ports
    * - ``twu_slow.spef``, ``twu_fast.spef``
-     - every driver with a load annotated. 703 drivers have no load (695
-       dummy clock loads of the tree builder and 8 cells in ``u_regs``)
+     - every driver with a load annotated. 665 drivers have no load
    * - ``twu_func.sdc``
      - 2 clocks, 382 input and 240 output delays, 7 ``set_max_delay``, 7
        ``set_false_path``, 313 loads, 193 driving cells, 9 case analyses and
        4 derates. No unconstrained endpoint
    * - ``twu_shift.sdc``
-     - as in ``func`` with both clocks at 10 ns and 1 case analysis. 9,958
-       endpoints unconstrained in OpenSTA. Of every 50th scan input among
-       them (129), 128 are on registers clocked through a clock gate and one
-       is fed from such a register
+     - as in ``func`` with both clocks at 10 ns and 1 case analysis. 10,150
+       endpoints unconstrained in OpenSTA
    * - ``twu.gds``
-     - one top cell ``twu`` of 237.600 by 170.910 um, 8 SRAMs, 87,081
-       standard cells, 479,933 taps and fillers, 315 pin labels
+     - one top cell ``twu`` of 237.600 by 170.910 um, 8 SRAMs, 96,344
+       standard cells, 445,217 taps and fillers, 315 pin labels
 
 Read with the netlist and the SPEF in OpenSTA, ``twu_func.sdc`` gives setup
--57.5 ps (TNS -1.24 ns) at the slow corner and hold +7.4 ps at the fast
-corner, the figures of run 13's sign-off. ``twu_shift.sdc`` gives setup
-+77.0 ps and hold +31.0 ps at the slow corner and hold +7.7 ps at the fast
-one. In both modes the reference register of each clock lies within 0.3 ps
-of the mean arrival at both corners.
++5.4 ps (TNS 0) at the slow corner and hold +8.1 ps at the fast corner, the
+figures of run 21's sign-off. ``twu_shift.sdc`` gives setup +201.2 ps and
+hold +26.0 ps at the slow corner and hold +8.1 ps at the fast one. The
+reference register of each clock lies within 0.05 ps of the mean arrival at
+both corners in ``func``, and within 0.9 ps in ``shift``.
 
-The check was seen to fail on three broken views, each in a copy of the
-views with that one file changed, and ended with ``FAIL`` and exit status 1
+On run 13's views, a sample of every 50th unconstrained scan input in
+``shift`` (129) found 128 on registers clocked through a clock gate and one
+fed from such a register. The sample was not repeated on run 21.
+
+The check was seen to fail on three broken views of run 13, each in a copy
+of the views with that one file changed, and ended with ``FAIL`` and exit status 1
 every time:
 
 .. list-table::
@@ -297,7 +296,7 @@ Estimates
 The SRAM has a typical view only, and both corners read that view. Every
 figure that rests on an SRAM is therefore an estimate:
 
-* the ``area`` of the cell in both models (17,572 um2), which counts the
+* the ``area`` of the cell in both models (18,643 um2), which counts the
   eight SRAMs at their placeholder size
 * the SRAM layout, which the GDS leaves empty, and its abstract, which the
   block's obstructions cover

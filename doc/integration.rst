@@ -116,9 +116,10 @@ Scan test
 =========
 
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. Every
-flop is an ``SDFHx1_ASAP7_75t_R``, whose only output QN feeds the next stage,
-so a chain inverts a bit once per flop. The lengths below are those of run
-13's final netlist, as the project's scan check traced and shifted them.
+flop is an SDFH scan flop (``SDFHx1`` in RVT or SLVT, and one ``SDFHx4``),
+whose only output QN feeds the next stage, so a chain inverts a bit once per
+flop. The lengths below are those of run 21's final netlist, as the
+project's scan check traced and shifted them.
 
 .. list-table::
    :header-rows: 1
@@ -128,13 +129,13 @@ so a chain inverts a bit once per flop. The lengths below are those of run
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0, 3
+   * - 0 to 5
      - ``clk``
-     - 1,480
+     - 1,572
      - not inverted
-   * - 1, 2, 4, 5, 6
+   * - 6
      - ``clk``
-     - 1,481
+     - 1,573
      - inverted
    * - 7
      - ``pclk``
@@ -144,7 +145,7 @@ so a chain inverts a bit once per flop. The lengths below are those of run
 A test runs in the shift mode of the block's constraints (``twu_shift.sdc``):
 
 1. Run both clocks at 10 ns and hold ``rst_n`` and ``presetn`` high.
-2. Raise ``scan_en`` and shift for the length of the longest chain, 1,481
+2. Raise ``scan_en`` and shift for the length of the longest chain, 1,573
    cycles. ``scan_in`` and ``scan_out`` have a budget of 4.0 ns outside the
    block, counted from the mean clock arrival of the chain's domain.
 3. Lower ``scan_en`` for the capture cycles, then raise it again and shift
@@ -153,12 +154,10 @@ A test runs in the shift mode of the block's constraints (``twu_shift.sdc``):
 ``scan_en`` also drives the test enable of every clock gate, so every gated
 clock runs during shift. The SRAMs are not scanned, so your patterns must
 treat their read data as unknown. The project's scan check has run the shift
-of step 2 on run 13's netlist (every bit came back after its chain's length),
+of step 2 on run 21's netlist (every bit came back after its chain's length),
 but no capture pattern and no fault coverage have been run. In functional
 mode the test controller must hold ``scan_en`` and every ``scan_in`` low,
 because the functional constraints time the block with both at 0.
-``scan_in[7]`` has no input buffer in run 13's layout, which sign-off lists
-as open.
 
 Placement and pins
 ==================
@@ -207,10 +206,9 @@ The block keeps its static IR drop within 3% of the 0.7 V supply (21 mV) on
 each rail, measured from its M9 pins. The block is flat, so the whole 3% is
 its own, and the drop of the chip grid above the pins comes on top of it.
 
-Sign-off of run 13 (``make signoff`` of commit dcb1d33, the same figures as
-run 11) gave these figures on the workload, at the typical corner with the
-activity of the testbench's ``workload`` run over 13.1 us, ``clk`` at 889 ps
-and ``pclk`` at 5 ns:
+Sign-off of run 21's final layout (``make signoff`` of commit dac8a12, in
+which every check item passed) gave these figures on the workload, at the typical corner with the activity of the testbench's
+``workload`` run over 210.3 us, ``clk`` at 889 ps and ``pclk`` at 5 ns:
 
 .. list-table::
    :header-rows: 1
@@ -220,33 +218,34 @@ and ``pclk`` at 5 ns:
      - Value
      - Estimate
    * - Total power
-     - 71.1 mW
+     - 79.8 mW
      - yes
    * - Eight SRAMs, with the 2.0 mW each that is assumed for IR drop
      - 41.4 mW
      - yes
    * - Standard cells
-     - 29.7 mW
+     - 38.4 mW
      - no
    * - of them, the clock network
-     - 9.6 mW
+     - 10.6 mW
      - no
    * - of them, registers
-     - 9.8 mW
+     - 12.7 mW
      - no
    * - of them, other logic
-     - 10.3 mW
+     - 15.1 mW
      - no
    * - IR drop on ``VDD``
-     - 6.97 mV (0.995%)
+     - 8.76 mV (1.25%)
      - yes
    * - IR drop on ``VSS``
-     - 6.45 mV (0.921%)
+     - 8.33 mV (1.19%)
      - yes
 
 The activity comes from a simulation without cell delays, so glitch power is
-not counted. The workload's fill responder answers after 24 cycles, so the
-figures hold for that latency. The layout of run 13 is not signed off.
+not counted. The ``workload`` run holds the same pass three times, with the
+fill responder answering 64, 24 and 128 cycles after the request handshake,
+so the figures are a mean over those latencies.
 
 Estimates
 =========

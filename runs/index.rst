@@ -4,7 +4,7 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the latest whole sign-off run,
 written by ``signoff run --record`` from ``scripts/signoff_all.sh`` (run 21,
-on its layout after the first ECO round).
+on its final layout).
 
 Each row is one run of the flow. Timing is setup at SS unless noted, with
 ideal clocks before the clock tree. Area is standard-cell area without taps,
@@ -234,19 +234,19 @@ fill or SRAMs.
      - 12,481 after placement
 
    * - 21
-     - a1a58f8 RTL, 544a485 to a41dd30 flow
+     - a1a58f8 RTL, 544a485 to dac8a12 flow
      - scan flops resized in the routing stage; ECO in two rounds and
-       threshold swaps; final layout, views and sign-off of the first round
+       threshold swaps; final layout, views and sign-off
      - -2.9 at global route after repair; -15.9 extracted; -3.4 after the
        first ECO round (sign-off -1.0), -1.5 after the second, +5.4 after
-       the swaps
+       the swaps (sign-off +5.4)
      - -0.01 at global route; -0.16 extracted; 0 after the swaps
      - +9.9 at global route; -4.5 extracted; +5.7 and +8.0 after the ECO
-       rounds (sign-off +5.7)
+       rounds (sign-off +5.7, and +8.1 on the final layout)
      - 0, run 20's global routes
      - 0 markers after 12 router iterations (1 h 21 min) and after each ECO
-       route; drc and lvs pass at sign-off of the first round
-     - 13,137 at sign-off of the first round
+       route; drc and lvs pass at both sign-off runs
+     - 13,138 at sign-off of the final layout
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
