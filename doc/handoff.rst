@@ -12,8 +12,8 @@ block must provide is in *mainmast-twu integration*, and the port rules are
 in *mainmast-twu interface*.
 
 The views are taken from the final database once it is signed off. The ones
-described here were made from the final layout of run 21 (commit dac8a12),
-in whose sign-off run every check item passed.
+described here were made from the final layout of run 21, which release
+1.0 (tag ``v1.0``) signed off with SIGNOFF PASS in run 22.
 
 Views
 =====

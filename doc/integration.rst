@@ -206,8 +206,8 @@ The block keeps its static IR drop within 3% of the 0.7 V supply (21 mV) on
 each rail, measured from its M9 pins. The block is flat, so the whole 3% is
 its own, and the drop of the chip grid above the pins comes on top of it.
 
-Sign-off of run 21's final layout (``make signoff`` of commit dac8a12, in
-which every check item passed) gave these figures on the workload, at the typical corner with the activity of the testbench's
+Sign-off of run 21's final layout (``make signoff`` of commit dac8a12) and
+of release 1.0 (run 22) gave these figures on the workload, at the typical corner with the activity of the testbench's
 ``workload`` run over 210.3 us, ``clk`` at 889 ps and ``pclk`` at 5 ns:
 
 .. list-table::

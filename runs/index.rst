@@ -4,7 +4,7 @@ Runs
 
 ``runs/signoff.csv`` holds the figures of the latest whole sign-off run,
 written by ``signoff run --record`` from ``scripts/signoff_all.sh`` (run 21,
-on its final layout).
+on its final layout), which the release run 22 compared and found equal.
 
 Each row is one run of the flow. Timing is setup at SS unless noted, with
 ideal clocks before the clock tree. Area is standard-cell area without taps,
@@ -248,6 +248,17 @@ fill or SRAMs.
        route; drc and lvs pass at both sign-off runs
      - 13,138 at sign-off of the final layout
 
+   * - 22
+     - e56cc95 (v1.0)
+     - release 1.0: make signoff and signoff run --release from a clean
+       checkout on run 21's build, SIGNOFF PASS in both
+     - +5.4
+     - 0
+     - +8.1
+     - 0, run 20's global routes
+     - drc and lvs pass
+     - 13,138
+
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
@@ -261,4 +272,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 18 <r18_routability.rst>`_,
 `Run 19 <r19_grant_retiming.rst>`_,
 `Run 20 <r20_untouched_clear.rst>`_,
-`Run 21 <r21_scan_flop_repair.rst>`_.
+`Run 21 <r21_scan_flop_repair.rst>`_,
+`Run 22 <r22_release.rst>`_.
