@@ -210,12 +210,14 @@ findings of the review of the miss path revision, as numbered in
      - An equirect layer of 256 by 128 seen straight up (24 pixels fetch
        across the pole), one of 1,200 by 600 seen straight up with 16 by 16
        pixels of about 0.06 degree, one of 512 by 256 seen across the
-       longitude wrap, once with lines that advance to lower columns, and 8
-       by 4 pixels on one of 1,024 by 512, with random beat gaps
+       longitude wrap, once with lines that advance to lower columns and
+       once in 80 by 6 pixels (two strips, the wrap in the second, 16 wide),
+       and 8 by 4 pixels on one of 1,024 by 512, with random beat gaps
      - Arctangent and inverse square root paths, pole flip (with a half
        width above 512 in the wide layer), longitude wrap of pixels and of
        prefetched columns, a squared horizontal length that a carry of 16
-       moves across a multiple of 2^14
+       moves across a multiple of 2^14, strip order and ``pix_tlast`` at
+       the line ends of both strips
      - R1
      - 4
      -
@@ -223,14 +225,17 @@ findings of the review of the miss path revision, as numbered in
      - Four cube corners on a face size of 1,800, where the corner tiles of
        the three faces fall into set 0, two at about one texel a pixel and
        two magnified so that taps fall beyond both edges of a face. One
-       +Y/-Z edge, rolled 30 degrees, on a face size of 64. One strip of 160
-       lines down the -Z/+X edge on a face size of 512, its lines starting on
-       -Z, at latency 64
+       +Y/-Z edge, rolled 30 degrees, on a face size of 64, and a view of 80
+       by 6 pixels (two strips) on the same layer whose lines cross the
+       +Y/-Z edge in both strips and the +X/+Y edge in the second. One strip
+       of 160 lines down the -Z/+X edge on a face size of 512, its lines
+       starting on -Z, at latency 64
      - All 24 entries of the seam table and the four diagonal clamps, three
        tiles of one set at once, the requests of each pass against its tile
        list and bounds, so that no prefetch takes a direction from another
        face across the +Y and -Y seams, and tiles of +X prefetched with the
-       direction measured on -Z
+       direction measured on -Z. Strip order and ``pix_tlast`` in two
+       strips across a seam
      - R4, R6
      - 2, 5
      - M4
@@ -242,19 +247,27 @@ findings of the review of the miss path revision, as numbered in
        same view on another base with a fast fill (latency 1, no gaps). Then
        one pixel whose taps lie in one tile of set 10, at two bases, with
        ``treq_ready`` raised only after the request has waited 16 cycles.
-       Then a pass of 56 by 60 pixels at one texel a pixel over 8 by 8 tiles,
-       two to a set, starting on a new tile row, four times: latency 64 with
-       the beats back to back, latency 24 with gaps in 40% of the beats,
-       latency 1 with ``pix_tready`` in 80% of the cycles, and latency 8 with
-       ``treq_ready`` raised only after each request has waited 40 cycles
+       Then 4 by 4 pixels on the tile corners of 8 by 8 tiles of -Z, which
+       read two tiles of each of the 32 sets, and the same tiles from
+       another base in the reverse order. Then a chain of 33 passes on
+       alternate bases through one tile of each set, each pass reading
+       first the tile that the pass before requested last, and then one
+       new tile. Then a pass of 56 by 60 pixels at one texel a pixel over 8
+       by 8 tiles, two to a set, starting on a new tile row, four times:
+       latency 64 with the beats back to back, latency 24 with gaps in 40%
+       of the beats, latency 1 with ``pix_tready`` in 80% of the cycles, and
+       latency 8 with ``treq_ready`` raised only after each request has
+       waited 40 cycles
      - No tile requested again while its request is outstanding, at most
        four outstanding, every request in the tile list, no directory entry
-       left over from the previous pass (the last request of the pass in
-       set 8 and in set 10), the same first tile after each pass start,
-       exactly one request for the moved pixel. Every pixel while ways are
-       filled whose other tiles are read at one pixel a cycle in both row
-       parities, so that every beat meets reads of its banks. No demand miss
-       after the first tile row at latency 64
+       left over from the previous pass (in either way of every set, and
+       that of the last request of a pass in every set), the same first
+       tile after each pass start, exactly one request for each tile of the
+       moved pixel, the reversed pass and each link of the chain, and each
+       link starting on the tile that the last one requested last. Every
+       pixel while ways are filled whose other tiles are read at one pixel a
+       cycle in both row parities, so that every beat meets reads of its
+       banks. No demand miss after the first tile row at latency 64
      - R2, R6, R7
      - 3
      - M1, M3
@@ -399,7 +412,8 @@ would fail if the fix were absent.
    * - 4
      - every run
      - Each pixel is compared with ``pix_tlast`` at its place in the strip
-       order. Nine runs have passes wider than one strip
+       order. Eleven runs have passes wider than one strip, all but
+       ``misses``
      - A raster order or a ``pix_tlast`` at raster line ends gives a pixel
        mismatch in the second strip
    * - 5
@@ -640,6 +654,26 @@ The copies kept the specification's wait of two cycles for a fill write
        read of the victim's way is in flight
      - ``misses``, fast fill: beat 0 offered for 8 cycles without
        ``fill_tready``
+   * - Strip order and ``pix_tlast`` in two strips of ``equirect`` and
+       ``seams``
+     - ``pix_tlast`` raised only at the line ends of the last strip, as at
+       raster line ends
+     - ``equirect`` and ``seams``: pixel 63 (strip 0, line 0, column 63) of
+       ``equirect_wrap_strips`` and of ``seam_edge_strips`` without
+       ``pix_tlast``. Without these two passes both runs passed
+   * - Entry of the last request of a pass, in every set
+     - The pass start keeps the way that the last request took, when that
+       lies in one chosen set
+     - ``misses`` for each of the 32 sets, at the first pixel of the pass
+       after the one that ended in that set: ``dot_moved`` for set 10,
+       ``every_set_moved`` for set 27 and a link of the chain for the
+       others. Without the new passes the bench failed only for sets 10
+       (``misses``), 14 (``cube``) and 26 (``equirect``)
+   * - Entries of both ways of every set
+     - The pass start keeps one way of one chosen set
+     - ``misses`` for each of the 64 ways, first in ``every_set_moved`` for
+       43 of them and in ``misses_moved`` for the other 21, after which the
+       run stops at four errors
 
 One fault was not caught. With the last beat of a stale burst made a drop
 of its way (the stale drop counterexample), every run passed. A debug run of
@@ -716,6 +750,10 @@ hundred between builds, because the build seeds Verilator at random.
      - pass
      - 236,575
      - 3.03 s
+
+The two-strip passes and the passes for entries across a pass start are
+not in the table above. They add about 2,000 core cycles to ``equirect`` and
+to ``seams``, and 12,200 to ``misses``.
 
 The workload figures, against those of the RTL before the miss path revision
 on the same bench (one request outstanding, no prefetch):
@@ -837,8 +875,11 @@ What the bench does not check
 * The wait states of an access in the first cycles after an APB reset are
   not counted, only its result.
 * ``scan_en`` stays low in every run.
-* A directory entry that the last request of a pass leaves behind is looked
-  for only where a pass ends on set 8 or set 10.
+* The entry of the last request of a pass is read first by the next pass in
+  every set, but in the way that an empty set fills first, except in set 27,
+  where the reversed pass of ``misses`` reads a last request in the other
+  way first. Entries of both ways of every set are read by that pass, but
+  not first.
 * The APB master never changes ``apb_paddr``, ``apb_pwdata`` or
   ``apb_pwrite`` within a transfer, as APB3 requires.
 * Demand requests and prefetches cannot be told apart at the ports. The bench

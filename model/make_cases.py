@@ -56,6 +56,39 @@ def pass_end(base, yaw, pitch, lines):
                              **cube(512, base, 14, 21))
 
 
+# Sixteen pixels on the tile corners of the 8 by 8 tiles in the middle of -Z,
+# each reading four tiles, so that the pass reads two tiles of each of the 32
+# sets. The reversed view reads the same tiles from its own base, the last
+# pixel's first, so that an entry of either way of any set that survives the
+# pass start gives wrong pixels.
+def every_set(base, reversed_order):
+    step = 16 << 13
+    start = 3 * step // 2 if not reversed_order else -3 * step // 2
+    direction = -step if not reversed_order else step
+    return model.Config(eye_x0=start, eye_y0=start, eye_z=-(1 << 20), eye_dx=direction, eye_dy=direction,
+                        out_width=4, out_height=4, **cube(256, base, 13, 20))
+
+
+# One tile of each set, 8 tile columns by 4 tile rows in the middle of -Z,
+# walked back and forth so that each tile lies beside the one before
+CHAIN_TILES = [(12 + (column if row % 2 == 0 else 7 - column), 12 + row)
+               for row in range(4) for column in range(8)]
+
+
+# Link k of a chain of passes on alternate bases reads tile k - 1, which the
+# pass before requested last, and then tile k, one pixel in the middle of
+# each. An entry that the last request of any set leaves behind across the
+# pass start then gives a wrong first pixel and one request fewer.
+def chain(link):
+    tiles = CHAIN_TILES[max(link - 1, 0):link + 1]
+    eye = [((128 - (8 * column + 4)) << 13, (128 - (8 * row + 4)) << 13) for column, row in tiles]
+    step_x = eye[-1][0] - eye[0][0]
+    step_y = eye[-1][1] - eye[0][1]
+    return model.Config(eye_x0=eye[0][0], eye_y0=eye[0][1], eye_z=-(1 << 20), eye_dx=step_x, eye_dy=step_y,
+                        out_width=2 if step_x else 1, out_height=2 if step_y else 1,
+                        **cube(256, 0x46_0000_0000 + (link % 2 << 32), 13, 20))
+
+
 def single_pixel():
     cfg = model.view_config(yaw=-60.0, pitch=25.0, fov_x=30.0, out_width=1, out_height=1,
                             **cube(64, 0x00_0100_0000, 9, 12))
@@ -82,6 +115,10 @@ CASES = {
     "equirect_wrap": lambda: model.view_config(
         yaw=179.6, pitch=-8.0, roll=12.0, fov_x=45.0, out_width=64, out_height=16,
         **equirect(512, 256, 0x21_0010_0000, 14)),
+    # Two strips, the second 16 wide and across the longitude wrap
+    "equirect_wrap_strips": lambda: model.view_config(
+        yaw=-163.0, pitch=-8.0, roll=12.0, fov_x=45.0, out_width=80, out_height=6,
+        **equirect(512, 256, 0x25_0000_0000, 14)),
     # Lines that advance to lower columns across the longitude wrap
     "equirect_wrap_left": lambda: model.view_config(
         yaw=180.0, pitch=-8.0, roll=-20.0, fov_x=45.0, out_width=64, out_height=16,
@@ -98,10 +135,16 @@ CASES = {
     "seam_edge": lambda: model.view_config(
         yaw=0.0, pitch=45.0, roll=30.0, fov_x=72.0, out_width=64, out_height=16,
         **cube(64, 0x31_0000_0000, 11, 14)),
+    # Two strips across the +Y/-Z edge, the second also across the +X/+Y edge
+    "seam_edge_strips": lambda: model.view_config(
+        yaw=0.0, pitch=28.0, roll=30.0, fov_x=90.0, out_width=80, out_height=6,
+        **cube(64, 0x32_0000_0000, 11, 14)),
     "misses": lambda: minified(0x40_0000_0000),
     "misses_moved": lambda: minified(0x41_0000_0000),
     "dot": lambda: dot(0x42_0000_0000),
     "dot_moved": lambda: dot(0x43_0000_0000),
+    "every_set": lambda: every_set(0x44_0000_0000, False),
+    "every_set_moved": lambda: every_set(0x45_0000_0000, True),
     "yaw": lambda: model.view_config(
         yaw=90.0, pitch=-90.0, fov_x=35.0, out_width=80, out_height=24,
         **cube(256, 0x50_0000_0000, 13, 20)),
@@ -134,6 +177,8 @@ CASES = {
     "pass_end": lambda: pass_end(0x71_0000_0000, 0.0, -5.5, 16),
     "pass_end_moved": lambda: pass_end(0x72_0000_0000, -6.0, -14.1, 46),
 }
+for number in range(len(CHAIN_TILES) + 1):
+    CASES[f"chain_{number:02d}"] = lambda number=number: chain(number)
 
 
 def seam_flags(records, tap_lists):

@@ -490,14 +490,18 @@ module twu_tb;
       error($sformatf("%s holds no register writes or no OUT_SIZE", path));
   endtask
 
-  // Write a case's registers, and request a commit
-  task automatic load_case(input string name, input bit commit = 1);
+  // Write a case's registers, and request a commit. With changed set, only
+  // the registers whose value differs from the bench's copy are written.
+  task automatic load_case(input string name, input bit commit = 1, input bit changed = 0);
     int words;
+    logic [11:0] address;
     $display("%0t %s: writing case %s%s", $time, test, name, commit ? " with a commit" : " without a commit");
     read_program(name, words);
-    for (int i = 0; i < words; i++)
-      if (program_words[i][43:32] != CTRL)
-        apb_write(program_words[i][43:32], program_words[i][31:0]);
+    for (int i = 0; i < words; i++) begin
+      address = program_words[i][43:32];
+      if (address != CTRL && !(changed && shadow.exists(address) && shadow[address] == program_words[i][31:0]))
+        apb_write(address, program_words[i][31:0]);
+    end
     if (commit) begin
       apb_write(CTRL, 32'd1);
       pending_case = name;
@@ -759,6 +763,8 @@ module twu_tb;
     run_pass("equirect_wrap");
     phase = "longitude wrap with lines advancing to lower columns";
     run_pass("equirect_wrap_left");
+    phase = "longitude wrap in the second of two strips";
+    run_pass("equirect_wrap_strips");
     phase = "horizontal length rounding";
     run_pass("equirect_length");
     check_register(FILL_ERRORS);
@@ -776,6 +782,8 @@ module twu_tb;
     run_pass("corner_mx_my_pz");
     phase = "edge of +Y and -Z";
     run_pass("seam_edge");
+    phase = "edges of +Y with -Z and +X in two strips";
+    run_pass("seam_edge_strips");
 
     // Read tiles of +X with the direction of the lines on -Z, whose rows run
     // on, and tiles of -Z with that of the lines on -X
@@ -827,6 +835,39 @@ module twu_tb;
     if (fill.first_request - case_base["dot_moved"] !== first_offset)
       error($sformatf("the single pixel requested offsets %h and %h from its bases", first_offset,
                       fill.first_request - case_base["dot_moved"]));
+
+    // Read two tiles of every set, then the same tiles from another base, the
+    // last pixel's first. An entry of any set or way kept across the pass
+    // start gives wrong pixels and one request fewer.
+    phase = "every set at two bases";
+    run_pass("every_set");
+    requests = fill.requests;
+    run_pass("every_set_moved");
+    if (fill.requests - requests != fill.tiles_read)
+      error($sformatf("the reversed pass took %0d tile requests for its %0d tiles", fill.requests - requests,
+                      fill.tiles_read));
+
+    // Walk a chain of passes on alternate bases through one tile of each
+    // set. Each pass first reads the tile that the pass before requested
+    // last, so that an entry of that request kept across the pass start
+    // gives a wrong first pixel and one request fewer.
+    phase = "last request in every set";
+    for (int link = 0; link <= 32; link++) begin
+      string name;
+      logic [39:0] last_offset;
+      name = $sformatf("chain_%02d", link);
+      last_offset = fill.last_request - fill.base;
+      requests = fill.requests;
+      load_case(name, 1, 1);
+      start_pass();
+      wait_pass_done();
+      if (fill.requests - requests != fill.tiles_read)
+        error($sformatf("pass %s took %0d tile requests for its %0d tiles", name, fill.requests - requests,
+                        fill.tiles_read));
+      if (link > 0 && fill.first_request - case_base[name] !== last_offset)
+        error($sformatf("pass %s began with a request at offset %h, not at %h, where the pass before ended",
+                        name, fill.first_request - case_base[name], last_offset));
+    end
 
     // Fill ways whose other tiles the pixels read in both row parities at
     // one pixel a cycle, so that every beat meets reads of its banks, as in

@@ -68,9 +68,10 @@ module twu_tb_fill (
   longint burst_ready_cycle = 0;
   longint burst_end_cycle = 0;
 
-  // First request of the pass
+  // First and latest request of the pass
   bit first_known = 0;
   logic [39:0] first_request = '0;
+  logic [39:0] last_request = '0;
 
   // Tiles of the pass: kind 1 and 3 read by it, in order of first use, 3
   // where a prefetch must have asked for it before its first read, kind 2
@@ -286,6 +287,7 @@ module twu_tb_fill (
       if (!first_known)
         first_request = treq_addr;
       first_known = 1;
+      last_request = treq_addr;
       open_requests[treq_addr] = open_requests.exists(treq_addr) ? open_requests[treq_addr] + 1 : 1;
       requested_at[treq_addr] = cycle;
       queued_addr.push_back(treq_addr);
