@@ -62,10 +62,8 @@ def pass_end(base, yaw, pitch, lines):
 # pixel's first, so that an entry of either way of any set that survives the
 # pass start gives wrong pixels.
 def every_set(base, reversed_order):
-    step = 16 << 13
-    start = 3 * step // 2 if not reversed_order else -3 * step // 2
-    direction = -step if not reversed_order else step
-    return model.Config(eye_x0=start, eye_y0=start, eye_z=-(1 << 20), eye_dx=direction, eye_dy=direction,
+    step = (16 << 13) * (-1 if reversed_order else 1)
+    return model.Config(eye_x0=3 * step // 2, eye_y0=3 * step // 2, eye_z=-(1 << 20), eye_dx=-step, eye_dy=-step,
                         out_width=4, out_height=4, **cube(256, base, 13, 20))
 
 
