@@ -6,12 +6,19 @@
 ci:
 	$(MAKE) -j 2 ci-bench ci-place
 
-.PHONY: ci-bench ci-place
-ci-bench:
+.PHONY: ci-bench ci-place self-test-views self-test-vt
+ci-bench: self-test-views
 	signoff run signoff/twu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 
 ci-place: place
-	$(MAKE) -j 3 ci-flow early check-floorplan
+	$(MAKE) -j 4 ci-flow early check-floorplan self-test-vt
+
+# Self-tests of the written-constraints refusal and of the Vt plan's count
+self-test-views:
+	tests/views_sdc/run.sh
+
+self-test-vt: place
+	env FLOW_HOME=$(FLOW_HOME) tests/floorplan_vt/run.sh $(FLOW_DIR) $(FLOW_DIR)/4_1_place.odb
 
 # Testbench on the RTL, and the protocol models of the tile memory, outside CI
 include tb/bench.mk
@@ -146,10 +153,10 @@ views: $(VIEWS_STAGE)
 		env $(VIEWS_OPENROAD) $(CURDIR)/flow/abstract.tcl
 	$(foreach corner,slow fast,$(VIEWS_CORNER_STAGES))
 	@$(VIEWS_RUN) views-func $(VIEWS_OUT)/twu_func.sdc $(VIEWS_OUT)/twu_slow.lib $(VIEWS_OUT)/twu_fast.lib \
-		$(call VIEWS_IN,scripts/views_sdc.tcl constraints/twu_func.sdc $(VIEWS_MODE_SDC)) -- \
+		$(call VIEWS_IN,scripts/views_sdc.tcl scripts/views_sdc_refuse.tcl constraints/twu_func.sdc $(VIEWS_MODE_SDC)) -- \
 		env VIEWS_MODE=func $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_sdc.tcl
 	@$(VIEWS_RUN) views-shift $(VIEWS_OUT)/twu_shift.sdc $(VIEWS_OUT)/twu_slow.lib $(VIEWS_OUT)/twu_fast.lib \
-		$(call VIEWS_IN,scripts/views_sdc.tcl constraints/twu_shift.sdc $(VIEWS_MODE_SDC)) -- \
+		$(call VIEWS_IN,scripts/views_sdc.tcl scripts/views_sdc_refuse.tcl constraints/twu_shift.sdc $(VIEWS_MODE_SDC)) -- \
 		env VIEWS_MODE=shift $(VIEWS_OPENROAD) $(CURDIR)/scripts/views_sdc.tcl
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/twu.gds)
 	ls -l $(VIEWS_DIR)
@@ -162,5 +169,6 @@ check-views:
 # Sign-off
 # Rebuilds what has changed up to the views, then runs signoff with every
 # check in both modes and the project's own checks on the final layout.
+RECORD ?= 0
 signoff: views
-	scripts/signoff_all.sh
+	env RECORD=$(RECORD) scripts/signoff_all.sh

@@ -284,3 +284,50 @@ The unit timing estimate must stop on a module without a clock port::
 
 It prints ``FAIL: unit_timing_no_clock has no clk or pclk port`` and exits
 with status 1.
+
+Two more self-tests run in CI (``make self-test-views self-test-vt``) and in
+``make signoff``, each with its inputs in a folder of its own under
+``tests/``. They pass only when the check refuses the bad input for the
+expected reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Required result
+   * - ``tests/views_sdc/sources_file.sdc``, a written constraint file
+       that still holds ``source /opt/signoff/sdc.tcl``
+     - the refusal of ``scripts/views_sdc.tcl`` (``views_unresolved`` in
+       ``scripts/views_sdc_refuse.tcl``) names line 4, ``source``
+   * - ``tests/views_sdc/calls_arrival.sdc``, with calls of
+       ``at_mean_arrival`` and ``mean_clock_arrival`` and a ``$::``
+       variable
+     - the refusal names lines 3, 4 and 5
+   * - ``tests/views_sdc/name_holds_source.sdc``, resolved, whose reference
+       register is ``u_dir/source_select[3]`` and whose other names hold the
+       same words
+     - the refusal names no line
+   * - ``tests/floorplan_vt/slvt_broken.py`` on the placed database (CI) or
+       the final one (``make signoff``): logic cells turned SLVT until 30%
+       of the counted cells are, and as many LVT fill cells added
+     - the floorplan check fails the item ``Vt plan`` at 30.0%; a count that
+       took the fill cells in would read 15.0% and pass
+
+The views refusal used to refuse any line that held the word ``source``
+before a ``#``, so a register named ``source_select`` stopped the views of
+a build whose shift-mode reference register was ``u_dir/source_select[3]``.
+It now refuses a command only where Tcl would run one: at the start of a
+line or after ``;`` or ``[``, with backslash-quoted characters taken out.
+The floorplan check's Vt plan counted fill and decap cells, which on the
+final layout are mostly SLVT twins; it now leaves tap, fill and decap cells
+out, as the plan's section Threshold voltages defines the share, and also
+prints the utilisation of the L on the database that it is given.
+
+Other own checks that match text were read for the same fault. The pin-side
+patterns of the floorplan check and the port filters of
+``scripts/clock_report.tcl`` are anchored at the start of a port name; the
+log filters of ``scripts/check_views.sh`` and ``scripts/check_flow.tcl``
+match tool messages, not names. ``scripts/stream_gds.sh`` fails on any
+warning line of the GDS merge that holds ``via``; a name holding the word
+can only make it fail, not pass, and it is left as it is.

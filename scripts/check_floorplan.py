@@ -54,6 +54,11 @@ def is_tap(master):
     return master.getName().startswith("TAPCELL")
 
 
+def is_physical_only(master):
+    # Tap, fill and decap cells, which the Vt plan's count leaves out
+    return re.match(r"(TAPCELL|FILLER|DECAP)", master.getName()) is not None
+
+
 print(f"== floorplan {build}/2_floorplan.odb")
 floorplan = load(f"{build}/2_floorplan.odb")
 dbu = floorplan.getDbUnitsPerMicron()
@@ -326,15 +331,24 @@ verdict("scan chains", not problems,
         f"no chain ends on one of {len(first_stages)} synchroniser first stages")
 
 # Vt plan
+# The share counts standard cells by instance, with tap, fill and decap cells
+# left out (the plan's section Threshold voltages). On the final layout the
+# fill and decap cells are SLVT twins as well.
+left_out = sum(1 for inst in insts if not inst.getMaster().isBlock() and is_physical_only(inst.getMaster()))
 cells = [inst.getMaster().getName() for inst in insts
-         if not inst.getMaster().isBlock() and not is_tap(inst.getMaster())]
+         if not inst.getMaster().isBlock() and not is_physical_only(inst.getMaster())]
 slvt = sum(name.endswith("_ASAP7_75t_SL") for name in cells)
+placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+                  if not is_physical_only(inst.getMaster())) / dbu / dbu
+print(f"utilisation of {os.path.basename(placed_path)}: {100 * placed_area / l_area:.2f}% of the L "
+      f"({placed_area:.1f} um2 of cells and SRAMs without tap, fill and decap cells)")
 config = open("flow/config.mk").read()
 makefile = open("Makefile").read()
 settings = ("export CORNER = WC" in config and re.search(r"ASAP7_USE_VT = LVT\b", config) is not None
             and "DFFHQx4*" in makefile)
 verdict("Vt plan", 100.0 * slvt / len(cells) <= 28.0 and settings,
-        f"{slvt} of {len(cells)} cells SLVT ({100.0 * slvt / len(cells):.1f}%, at most 28%), "
+        f"{slvt} of {len(cells)} cells SLVT ({100.0 * slvt / len(cells):.1f}%, at most 28%; "
+        f"{left_out} tap, fill and decap cells left out), "
         f"slow-corner mapping with LVT first and DFFHQx4 barred: {'yes' if settings else 'no'}")
 
 if failures:

@@ -33,9 +33,16 @@ check() {
   tail -n 3 "$logs/$name.log" | sed 's/^/   /'
 }
 
-# Run the sign-off command with every check, in both modes. --record writes
-# the run's figures to runs/signoff.csv, which sign-off's record check reads.
-check signoff signoff run signoff/twu.toml -D flow="$flow" -j 8 --record
+# Run the sign-off command with every check, in both modes. Its record check
+# compares the run's figures with the committed runs/signoff.csv of a run
+# before it. RECORD=1 (make signoff RECORD=1) renews that file with --record
+# instead; a release run leaves it as committed, so that the check compares
+# the release with the run before it and not with itself.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+check signoff signoff run signoff/twu.toml -D flow="$flow" -j 8 "${record[@]}"
 
 # Run the project's own checks on the final layout and the RTL
 check scan tests/scan/run.sh "$flow/6_final.odb"
@@ -44,6 +51,8 @@ check latency tests/latency/run.sh
 check floorplan env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" \
   openroad -python -no_splash -exit scripts/check_floorplan.py "$flow" "$flow/6_final.odb"
 check clocks cat "$flow/reports/6_final_clock.txt"
+check views-sdc-self-test tests/views_sdc/run.sh
+check vt-self-test env FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}" tests/floorplan_vt/run.sh "$flow" "$flow/6_final.odb"
 
 echo "== summary"
 printf '%s\n' "${results[@]}"

@@ -67,11 +67,11 @@ foreach line [split $body \n] {
 }
 set body [join $kept \n]
 
-# Refuse anything left unresolved
-foreach word {source {\$::} {\[at_mean_arrival} {\[mean_clock_arrival}} {
-  if {[regexp -line "^\[^#\]*$word" $body]} {
-    error "views: the written constraints still hold $word"
-  }
+# Refuse anything left unresolved (scripts/views_sdc_refuse.tcl)
+source $::env(TWU_ROOT)/scripts/views_sdc_refuse.tcl
+set unresolved [views_unresolved $body]
+if {[llength $unresolved] > 0} {
+  error "views: the written constraints still call or read, at line [join $unresolved {, line }]"
 }
 
 # Add the header and the closing line
