@@ -77,7 +77,7 @@ early: place
 	signoff run signoff/twu.toml --early $(FLOW_DIR)/4_1_place.odb --out build/signoff/early -j 4
 
 cts: resize
-	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/trim_delay.tcl flow/balance_gates.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) cts $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/scan_reorder.tcl flow/split_leaf_nets.tcl flow/trim_delay.tcl flow/balance_gates.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/cts.tcl
 
 route: cts

@@ -144,8 +144,10 @@ read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Trim the free registers' delay chain, then balance the gated branches
-# against the mean register arrival
+# Split the free tree's long leaf-feeding nets, trim the free registers'
+# delay chain, then balance the gated branches against the mean register
+# arrival
+source $::env(TWU_ROOT)/flow/split_leaf_nets.tcl
 source $::env(TWU_ROOT)/flow/trim_delay.tcl
 source $::env(TWU_ROOT)/flow/balance_gates.tcl
 
