@@ -144,12 +144,19 @@ read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Split the free tree's long leaf-feeding nets, trim the free registers'
-# delay chain, then balance the gated branches against the mean register
-# arrival
+# Split the free tree's long leaf-feeding nets, balance the gated branches
+# against the mean register arrival, then trim the free registers' delay
+# chain against the balanced gated branches
+# The trim used to come first. On run 23's tree with the split it then
+# compared the free registers (414.7 ps at SS) with the gated ones before
+# their balance (397.9 ps), took out a buffer of 15.4 ps, and the balance
+# then raised the gated mean to 410.3 ps: every port register sat early,
+# from -24.3 to -0.3 ps off the mean at SS, and the directory's paths into
+# free registers, such as u_dir/read_set[9] to u_dir/source_select[34],
+# missed by up to 8.0 ps after the tree stage's repair.
 source $::env(TWU_ROOT)/flow/split_leaf_nets.tcl
-source $::env(TWU_ROOT)/flow/trim_delay.tcl
 source $::env(TWU_ROOT)/flow/balance_gates.tcl
+source $::env(TWU_ROOT)/flow/trim_delay.tcl
 
 # Record the tree
 report_cts -out_file $build/reports/4_cts_tree.txt

@@ -10,8 +10,9 @@
 # all registers, and sign-off's port skew missed by 3.8 ps on 7 of them.
 #
 # Each buffer of the chain is taken out while the free registers stay later
-# than the gated ones by more than half a chain buffer's delay. Early gated
-# branches are then buffered by flow/balance_gates.tcl.
+# than the gated ones by more than half a chain buffer's delay. It runs after
+# flow/balance_gates.tcl has buffered the early gated branches, so that it
+# compares the free registers with the gated ones as they are balanced.
 #
 # Needs the procs of flow/reports.tcl and net_driver of flow/cts.tcl, the
 # design loaded at both corners, the constraints read with the tree built
