@@ -2,9 +2,22 @@
 Runs
 ====
 
-``runs/signoff.csv`` holds the figures of the latest whole sign-off run,
-written by ``signoff run --record`` from ``scripts/signoff_all.sh`` (run 21,
-on its final layout), which the release run 22 compared and found equal.
+``runs/signoff.csv`` holds the figures of the latest whole sign-off run
+that was recorded, written by ``signoff run --record`` from
+``scripts/signoff_all.sh`` (run 21, on its final layout), which the release
+run 22 compared and found equal. ``make signoff`` records only with
+``RECORD=1``, so that a release run compares with the run before it.
+
+Which stages repeat (run 23): a rebuild from an empty folder gives the same
+databases, byte for byte, from synthesis to the repair after placement, on
+one machine; the tree and the global routes give the same figures in every
+build so far, on two machines. Detailed routing does not repeat: from
+inputs with equal figures, its first iteration left 38,848, 38,869 and
+38,556 markers in three builds, and two complete routes ended after 12 and
+8 iterations. Every stage after it, and so every figure of a final layout,
+is that build's own: a rebuild does not give the released layout, and its
+figures move (port skew at FF moved by 3.7 ps, setup by 1.3 ps and hold by
+2.6 ps between run 21 and the other machine's rebuild).
 
 Each row is one run of the flow. Timing is setup at SS unless noted, with
 ideal clocks before the clock tree. Area is standard-cell area without taps,
@@ -259,6 +272,19 @@ fill or SRAMs.
      - drc and lvs pass
      - 13,138
 
+   * - 23
+     - 0d68bb8, then d9ace80 and b626d5c for the tree
+     - rebuild from an empty folder to the first router iteration; a second
+       clean clone to the same point; the tree with the split of the free
+       tree's long leaf-feeding nets
+     - +0.3 after the tree (0d68bb8), -8.0 (d9ace80), -0.6 (b626d5c); -2.9
+       at global route after repair (0d68bb8)
+     - 0 after the tree (0d68bb8), -0.11 (d9ace80), -0.0006 (b626d5c)
+     - -6.1 after the tree (0d68bb8), +6.2 (b626d5c); +9.9 at global route
+     - 0, as run 20
+     - 38,869 and 38,556 markers after the first router iteration
+     - not read
+
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
@@ -273,4 +299,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 19 <r19_grant_retiming.rst>`_,
 `Run 20 <r20_untouched_clear.rst>`_,
 `Run 21 <r21_scan_flop_repair.rst>`_,
-`Run 22 <r22_release.rst>`_.
+`Run 22 <r22_release.rst>`_,
+`Run 23 <r23_rebuild_port_skew.rst>`_.

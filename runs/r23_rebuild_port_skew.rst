@@ -1,0 +1,160 @@
+==============================================================
+Run 23: a rebuild from an empty folder, and port skew at FF
+==============================================================
+
+Release 1.0 (run 22) was signed off on run 21's build, and ``make signoff``
+rebuilt nothing before the views. A rebuild of the same flow from an empty
+folder, on another machine, stopped at the views on the word ``source`` in
+a register's name, and once past them failed sign-off on port skew at FF
+(46.3 ps at ``u_dir/treq_addr[16]``, against 44.45 ps), after a detailed
+route that differed from run 21's. This run rebuilds the flow of commit
+0d68bb8 (RTL, constraints and flow equal to release 1.0's) from an empty
+folder on this machine, repeats the early stages in a second clean clone,
+finds the cause of the port skew at the tree, and takes the fix through the
+tree and routing stages.
+
+Checkouts: ``a``, a clean clone of 0d68bb8 with an empty build folder, moved
+to commits d9ace80 and b626d5c for the tree stage; ``r``, a second clean
+clone of 0d68bb8 with an empty build folder. Both ran ``make`` at the
+flow's pinned thread counts (four threads, twelve for routing), at times
+side by side.
+
+What repeats
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Stage
+     - ``a`` against ``r`` (one machine)
+     - Against run 21 and the other machine's rebuild
+   * - Synthesis to repair after placement (``1_synth.odb`` to
+       ``4_place.odb``)
+     - equal databases, byte for byte (SHA-256); the netlist
+       ``1_2_yosys.v`` differs only in the source paths of its attributes
+     - same figures
+   * - Tree
+     - same figures in every line of the stage's report (+0.3 ps setup,
+       -6.1 ps hold after its repair), databases not byte for byte equal
+     - same figures as run 20's tree, which run 21 routed
+   * - Global routing and its repair
+     - same figures: 903,744 um, -41.5 ps before and -2.9 ps, TNS -9.6 ps
+       after repair, hold +9.9 ps
+     - same figures
+   * - Detailed routing, markers after the first iteration
+     - 38,869 in ``a``, 38,556 in ``r``
+     - 38,848 in run 21; the other machine's rebuild then ended after 8
+       iterations at 710,574 um, run 21 after 12 at 710,589 um
+
+Detailed routing does not repeat, on one machine or across two, from
+inputs with equal figures. Every stage before it gave the same figures in
+all four builds. ``r``'s router was stopped after its first iteration, and
+``a``'s in its second, once the cause below was found; neither was run to
+the end. The two routers did not start from byte-equal tree databases, so
+this run does not show whether the router alone varies on one database.
+
+The cause of the port skew at FF
+================================
+
+At the tree (``a``, before the stage's repair) the port registers of
+``clk`` spread over 49.6 ps at FF, from -20.0 to +29.6 ps off the mean
+arrival of all registers, and the latest were the tile request's port
+registers in the bottom-left corner, on leaf buffers 207 to 214 of the free
+registers' tree::
+
+   clk    fast  all         11005    244.0    223.1    275.2     52.1      31.2
+   clk    fast  free         4328    240.4    223.1    274.2     51.2      33.9
+   clk    fast  ports         602    243.3    224.0    273.6     49.6      30.3
+
+The clock path of ``u_dir/treq_addr[16]`` (arrival at each cell's output at
+FF and SS, from a session on the tree stage's database)::
+
+   clkbuf_0_clk_regs        (113.7, 55.6)  146.6/252.8 ps
+   clkbuf_1_0_0_clk_regs    ( 78.6, 55.4)  164.5/281.7 ps
+   clkbuf_2_0_0_clk_regs    ( 76.0, 45.4)  180.2/309.1 ps
+   clkbuf_4_0_0_clk_regs    ( 49.4, 42.4)  200.8/343.9 ps, net clknet_4_0_0_clk_regs to 16 leaf buffers
+   clkbuf_leaf_214_clk_regs ( 22.4, 10.8)  270.9/428.9 ps
+
+The net ``clknet_4_0_0_clk_regs`` reached 16 leaf buffers from (56, 40) to
+(13, 16) um, and the input of its farthest leaf buffer saw the edge 37.5 ps
+after its nearest at FF (212.2 against 249.7 ps). Four more nets of the
+free tree spread their leaves' inputs over 15 to 25 ps. Wire delay does not
+shrink with the cells at FF, which is why those registers sat further off
+the mean at FF (+30.1 ps after the stage's repair) than at SS (+24.8 ps),
+and why FF binds. After
+routing, the extraction adds to such long wires what the tree's M5 estimate
+leaves out: the worst port register went from +24.8 ps at SS and +30.1 ps
+at FF at the tree to 37.9 and 42.6 ps at run 21's sign-off, and to 41.3 and
+46.3 ps in the other machine's rebuild.
+
+The fix at the tree
+===================
+
+``flow/split_leaf_nets.tcl`` (commit d9ace80) runs in the tree stage. It
+measures, at FF, when the edge reaches the input of each leaf buffer below
+each leaf-feeding net of the free tree, and where the latest comes more
+than 12 ps after the earliest, it places a copy of the net's driver at the
+centre of the late half of those leaves, fed from the driver's own input,
+and moves the late half to it::
+
+   split round 1: clknet_4_10_0_clk_regs drove 12 leaf buffers over 15.2 ps at FF; 9 late ones moved to clk_split_1
+   split round 1: clknet_4_9_0_clk_regs drove 9 leaf buffers over 24.6 ps at FF; 8 late ones moved to clk_split_2
+   split round 1: clknet_4_8_0_clk_regs drove 11 leaf buffers over 16.5 ps at FF; 7 late ones moved to clk_split_3
+   split round 1: clknet_4_1_0_clk_regs drove 12 leaf buffers over 23.2 ps at FF; 11 late ones moved to clk_split_4
+   split round 1: clknet_4_0_0_clk_regs drove 16 leaf buffers over 37.8 ps at FF; 12 late ones moved to clk_split_5
+   split round 2: widest leaf arrival spread 11.7 ps at FF, 0 nets split
+
+.. image:: r23_tree.png
+   :width: 640
+
+The free registers' tree before the split (left, ``r``'s tree stage) and
+after it (right, the trial of commit b626d5c), drawn by
+``scripts/tree_picture.tcl``: each leaf-feeding driver (black square) with
+a line to each leaf buffer, the leaf buffers coloured by their clock
+arrival at FF against the mean of all registers (blue 20 ps early, white on
+the mean, red 20 ps late), port registers as black dots and SRAMs in grey.
+Nets that keep one leaf buffer after the split are not drawn.
+
+With the split ahead of the delay chain's trim (d9ace80), the trim still
+compared the free registers with the gated ones before the gated branches
+were balanced, took out one chain buffer, and left every port register
+early, with the directory's paths into free registers failing after the
+stage's repair. Commit b626d5c balances the gated branches first and trims
+after. The tree stage on run 23's placement, after its repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Tree stage (``4_cts_clock.txt``, ``4_cts.txt``)
+     - 0d68bb8 (run 20's tree)
+     - d9ace80, split, then trim
+     - b626d5c, split, balance, then trim
+   * - Port registers off the mean at FF
+     - -18.6 to +30.1 ps
+     - -17.2 to +0.7 ps
+     - -13.6 to +4.2 ps
+   * - Port registers off the mean at SS
+     - -24.7 to +24.8 ps
+     - -24.3 to -0.3 ps
+     - -19.0 to +5.1 ps
+   * - Spread of all clk registers at SS
+     - 77.9 ps
+     - 77.9 ps
+     - 62.5 ps
+   * - Delay chain buffers taken out; buffers ahead of clock gates
+     - 1; 81
+     - 1; 81
+     - 0; 113
+   * - Setup at SS, hold at FF after the stage's repair
+     - +0.3 ps, -6.1 ps
+     - -8.0 ps (TNS -0.11 ns), +6.2 ps
+     - -0.6 ps (TNS -0.6 ps), +6.2 ps
+
+(The first column's port figures are from the session on the tree stage's
+database that gave the paths above; the others from the stage's reports.)
+The worst port register now sits 19.0 ps off the mean at the tree (SS),
+against 30.1 ps before (FF), which leaves room for what routing adds. The b626d5c tree
+costs 32 more buffers ahead of clock gates and about 8 ps more mean
+insertion delay at SS (415.8 against 407.9 ps).
