@@ -302,7 +302,8 @@ figure that rests on an SRAM is therefore an estimate:
   block's obstructions cover
 * the timing of every path inside the block that starts or ends at an SRAM,
   which sign-off derates by 10%. No port arc of the models is such a path
-* the power of the block and its IR drop, which take 2.0 mW for each SRAM
+* the power of the block and its IR drop, which take each SRAM's
+  typical-only Liberty power at the workload's activity plus 2.0 mW
   (*mainmast-twu integration*, section Supply and power).
 
 The block's own sign-off derates the SRAMs by 10% to cover their timing, and

@@ -220,7 +220,8 @@ of release 1.0 (run 22) gave these figures on the workload, at the typical corne
    * - Total power
      - 79.8 mW
      - yes
-   * - Eight SRAMs, with the 2.0 mW each that is assumed for IR drop
+   * - Eight SRAMs: their Liberty power at the workload's activity (about
+       25.4 mW) and the 2.0 mW each (16 mW) that sign-off adds to it
      - 41.4 mW
      - yes
    * - Standard cells
@@ -256,6 +257,11 @@ timing view only. Every figure that rests on it is an estimate:
 * the SRAM area (702.2 um2 each) and so the outline
 * the timing of every path into or out of an SRAM, which the block's own
   constraints derate by 10% in place of slow and fast views
-* the SRAM power, taken as 2.0 mW each at full read rate for IR drop, and so
-  the total power and the IR drop above
+* the SRAM power, and so the total power and the IR drop above. Sign-off
+  adds 2.0 mW for each SRAM (``power.macro_mw`` of the limits), the
+  specification's figure at full read rate, to the power that the SRAM's
+  typical-only Liberty view gives at the workload's activity. The 41.4 mW
+  of the eight SRAMs in run 21 are thus about 25.4 mW of Liberty power and
+  16 mW added, and the IR analysis carries both: more than the 2.0 mW per
+  SRAM that the requirements name for it
 * the area in the Liberty views, which counts the SRAMs.

@@ -613,8 +613,11 @@ Signals route on M2 to M7, with M1 used only inside cells, and never above M7.
 The notch is kept free of straps.
 
 Static IR drop is analysed at the typical corner (0.7 V) with the activity of
-the workload run, plus 2.0 mW for each SRAM at full read rate, an estimate.
-The eight SRAMs then draw 16 mW, about 23 mA, both estimates. The limit is 3% on each rail,
+the workload run. Each SRAM draws the power of its typical-only Liberty view
+at that activity plus 2.0 mW, the figure at full read rate, which sign-off
+adds to it; both are estimates. The added part alone is 16 mW for the eight
+SRAMs, about 23 mA; with the Liberty part they drew 41.4 mW in run 21's
+sign-off, which the drop analysis carries. The limit is 3% on each rail,
 which is 21 mV on VDD and 21 mV on VSS, measured from the M9 pins. The block is
 flat, so the whole 3% is its own share, and the drop in the chip grid above the
 pins comes on top of it.
