@@ -13,7 +13,13 @@ in *mainmast-twu interface*.
 
 The views are taken from the final database once it is signed off. The ones
 described here were made from the final layout of run 21, which release
-1.0 (tag ``v1.0``) signed off with SIGNOFF PASS in run 22.
+1.0 (commit e56cc95, tagged ``v1.0``) signed off with SIGNOFF PASS in run
+22. Detailed routing does not repeat (run 23): the stages up to the repair
+after placement give byte-equal databases and the tree and global routes
+equal figures, but each build routes a layout of its own, and every later
+stage, the views and their figures follow it. Views made by ``make views``
+in another build are therefore not these, even from the same commit; take
+the views of a release from the build that its release run signed off.
 
 Views
 =====

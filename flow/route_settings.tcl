@@ -1,8 +1,12 @@
 # Settings shared by the routing stage and the ECO stage
 
-# Threads of both stages, pinned so that a run repeats exactly. The router
-# (peak 38.7 GB at 12 threads in run 11, 32.8 GB at 8 in run 9) is most of
-# both stages' time, and nothing of similar size runs beside it.
+# Threads of both stages, pinned, since another count gives another route.
+# Even at this count the detailed router does not repeat its result: from
+# tree databases with equal figures its first iteration left 38,848, 38,869
+# and 38,556 markers in three builds (run 23), so every routed layout is its
+# build's own. The router (peak 38.7 GB at 12 threads in run 11, 32.8 GB at
+# 8 in run 9) is most of both stages' time, and nothing of similar size runs
+# beside it.
 set_thread_count 12
 
 # Keep signals on M2 to M7 and clocks on M4 to M7

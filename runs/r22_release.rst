@@ -68,6 +68,11 @@ IR drop rest on a typical-only view and 2.0 mW each, so those figures are
 estimates. The project's own checks left out what the testbench rows of
 ``signoff/pending`` list. The routing, ECO and final stages were not run
 again from an empty build folder for the release. They ran in run 21 from
-the same scripts and inputs, which the content stamps compare.
+the same scripts and inputs, which the content stamps compare. Run 23 later
+found that detailed routing does not repeat, so a rebuild of this commit
+from an empty folder routes a layout of its own, with its own figures: on
+another machine such a rebuild stopped at the views and, once past them,
+failed port skew at FF (46.3 ps). The release's figures are those of run
+21's build only.
 
 The layout is run 21's (picture in its record).
