@@ -246,6 +246,8 @@ write_spef $build/5_eco.spef
 read_spef -corner slow $build/5_eco.spef
 read_spef -corner fast $build/5_eco.spef
 set after [report_corners "after the ECO"]
+set clock_stage 5_eco
+source $::env(TWU_ROOT)/scripts/clock_report.tcl
 set report [open $build/reports/5_eco.txt w]
 foreach channel [list stdout $report] {
   foreach {label slack} [list before $before after $after] {

@@ -163,6 +163,11 @@ read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
 report_corners "detailed route"
 
+# Clock arrival at the port registers on the extraction
+# Port skew binds at FF, where wire delay counts most (run 23).
+set clock_stage 5_route
+source $::env(TWU_ROOT)/scripts/clock_report.tcl
+
 # Write the routing report
 set report [open $build/reports/5_route.txt w]
 foreach channel [list stdout $report] {

@@ -139,6 +139,10 @@ after. The tree stage on run 23's placement, after its repair:
      - -24.7 to +24.8 ps
      - -24.3 to -0.3 ps
      - -19.0 to +5.1 ps
+   * - Port registers off the mean at TT
+     - -20.1 to +27.7 ps
+     - not measured
+     - -15.0 to +4.9 ps
    * - Spread of all clk registers at SS
      - 77.9 ps
      - 77.9 ps
@@ -153,7 +157,10 @@ after. The tree stage on run 23's placement, after its repair:
      - -0.6 ps (TNS -0.6 ps), +6.2 ps
 
 (The first column's port figures are from the session on the tree stage's
-database that gave the paths above; the others from the stage's reports.)
+database that gave the paths above, the others from the stage's reports.
+The flow loads SS and FF only; the TT figures come from sessions that load
+the typical libraries as a third corner on ``r``'s and the trial's tree
+databases.)
 The worst port register now sits 19.0 ps off the mean at the tree (SS),
 against 30.1 ps before (FF), which leaves room for what routing adds. The b626d5c tree
 costs 32 more buffers ahead of clock gates and about 8 ps more mean
