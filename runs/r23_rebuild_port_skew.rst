@@ -165,3 +165,20 @@ The worst port register now sits 19.0 ps off the mean at the tree (SS),
 against 30.1 ps before (FF), which leaves room for what routing adds. The b626d5c tree
 costs 32 more buffers ahead of clock gates and about 8 ps more mean
 insertion delay at SS (415.8 against 407.9 ps).
+
+Global routing of the new tree
+==============================
+
+``a``'s routing stage on the b626d5c tree (commit b626d5c, twelve threads)::
+
+   [INFO GRT-0018] Total wirelength: 903874 um
+   global route: setup WNS -66.2 ps, TNS -2988.7 ps at slow; hold WNS -2.7 ps, TNS -6.9 ps at fast
+   setup repair round 1: setup WNS 7.5 ps, TNS 0.0 ps at slow; hold WNS -10.7 ps, TNS -57.3 ps at fast
+   setup repair round 2: setup WNS 10.1 ps, TNS 0.0 ps at slow; hold WNS -10.7 ps, TNS -57.3 ps at fast
+   after repair: setup WNS 8.5 ps, TNS 0.0 ps at slow; hold WNS 9.9 ps, TNS 0.0 ps at fast
+
+No overflow. Against run 20's tree on the same placement (run 21, and the
+two rebuilds here), the stage ends 11.4 ps better in setup (+8.5 against
+-2.9 ps, TNS 0 against -0.01 ns), with the same hold, and started from a
+worse global route (-66.2 against -41.5 ps) with fewer hold misses (-2.7
+against -15.4 ps).
