@@ -276,13 +276,17 @@ fill or SRAMs.
      - 0d68bb8, then d9ace80 and b626d5c for the tree
      - rebuild from an empty folder to the first router iteration; a second
        clean clone to the same point; the tree with the split of the free
-       tree's long leaf-feeding nets
+       tree's long leaf-feeding nets, routed
      - +0.3 after the tree (0d68bb8), -8.0 (d9ace80), -0.6 (b626d5c); -2.9
-       at global route after repair (0d68bb8)
-     - 0 after the tree (0d68bb8), -0.11 (d9ace80), -0.0006 (b626d5c)
+       at global route after repair (0d68bb8), +8.5 (b626d5c); -18.7
+       extracted (b626d5c)
+     - 0 after the tree (0d68bb8), -0.11 (d9ace80), -0.0006 (b626d5c); 0
+       at global route (b626d5c); -0.07 extracted
      - -6.1 after the tree (0d68bb8), +6.2 (b626d5c); +9.9 at global route
-     - 0, as run 20
+       (both); +1.8 extracted (b626d5c)
+     - 0 (0d68bb8 and b626d5c)
      - 38,869 and 38,556 markers after the first router iteration
+       (0d68bb8); 0 after 8 iterations, 710,135 um (b626d5c)
      - not read
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,

@@ -182,3 +182,62 @@ two rebuilds here), the stage ends 11.4 ps better in setup (+8.5 against
 -2.9 ps, TNS 0 against -0.01 ns), with the same hold, and started from a
 worse global route (-66.2 against -41.5 ps) with fewer hold misses (-2.7
 against -15.4 ps).
+
+Detailed routing of the new tree
+================================
+
+The router (twelve threads, peak 41.0 GB) reached no marker after its
+eighth iteration, in 1 h 46 min (39,596, 8,982, 7,254, 369, 49, 4, 4, 0);
+the routing stage took 7,444 s::
+
+   Total wire length = 710135 um.
+   router markers:    0
+   antenna nets:      0
+   setup at slow:     WNS -18.7 ps, TNS -67.9 ps
+   hold at fast:      WNS 1.8 ps, TNS 0.0 ps
+
+Nine endpoints fail setup on the extraction, in the directory
+(``u_dir/stage[0]`` -18.7 ps, ``clear_pending``, ``snap_entry_tag``,
+``neighbour_set[2]``) and the coordinate unit (``p6_w0_cube[3]``), with 34
+slew misses, which the ECO repairs. Run 21's route of run 20's tree had
+read -15.9 ps, TNS -0.16 ns and hold -4.5 ps.
+
+Port skew on the extraction
+---------------------------
+
+The flow's clock report on the routing stage's database and SPEF, in a
+session that loads SS, TT and FF (the TT corner reads the same SPEF)::
+
+   clk    fast  all         11005    233.7    212.2    257.3     45.1      23.6
+   clk    fast  ports         602    230.7    218.2    240.5     22.3      12.6
+   clk    slow  all         11005    388.2    363.5    417.8     54.2      29.5
+   clk    slow  ports         602    383.3    372.6    391.7     19.0      10.7
+   clk    typ   all         11005    288.5    265.4    310.1     44.7      23.1
+   clk    typ   ports         602    285.1    273.8    294.1     20.2      11.3
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Port registers off the mean of all clk registers
+     - SS
+     - TT
+     - FF
+   * - Run 21, sign-off of the final layout (limit 44.45 ps)
+     - 37.9 ps
+     - 40.2 ps
+     - 42.6 ps
+   * - Another machine's rebuild of 0d68bb8, sign-off
+     - 41.3 ps
+     - 43.7 ps
+     - 46.3 ps
+   * - This run, b626d5c tree, after detailed routing
+     - -15.6 to +3.5 ps
+     - -14.7 to +5.6 ps
+     - -15.5 to +6.8 ps
+
+The worst port register now sits 15.6 ps off the mean on the extraction,
+which leaves 28.8 ps against the limit at every corner, eight times the
+3.7 ps that the router moved it between two builds. FF no longer binds.
+The figures are the flow's, before the ECO; sign-off measures its own on
+the final layout, which this run has not yet reached.
