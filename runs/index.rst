@@ -276,18 +276,22 @@ fill or SRAMs.
      - 0d68bb8, then d9ace80 and b626d5c for the tree
      - rebuild from an empty folder to the first router iteration; a second
        clean clone to the same point; the tree with the split of the free
-       tree's long leaf-feeding nets, routed
+       tree's long leaf-feeding nets, routed, one ECO round, sign-off: SIGNOFF
+       PASS in make signoff and signoff run --release (a trial, not a
+       release)
      - +0.3 after the tree (0d68bb8), -8.0 (d9ace80), -0.6 (b626d5c); -2.9
        at global route after repair (0d68bb8), +8.5 (b626d5c); -18.7
-       extracted (b626d5c)
+       extracted, +3.8 after the ECO (sign-off +3.8) (b626d5c)
      - 0 after the tree (0d68bb8), -0.11 (d9ace80), -0.0006 (b626d5c); 0
        at global route (b626d5c); -0.07 extracted
      - -6.1 after the tree (0d68bb8), +6.2 (b626d5c); +9.9 at global route
-       (both); +1.8 extracted (b626d5c)
+       (both); +1.8 extracted, +7.9 after the ECO (sign-off +7.9)
+       (b626d5c)
      - 0 (0d68bb8 and b626d5c)
      - 38,869 and 38,556 markers after the first router iteration
-       (0d68bb8); 0 after 8 iterations, 710,135 um (b626d5c)
-     - not read
+       (0d68bb8); 0 after 8 iterations, 710,135 um (b626d5c); drc and lvs
+       pass at sign-off
+     - 13,143 at sign-off of the trial layout
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,

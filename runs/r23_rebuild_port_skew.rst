@@ -241,3 +241,80 @@ which leaves 28.8 ps against the limit at every corner, eight times the
 3.7 ps that the router moved it between two builds. FF no longer binds.
 The figures are the flow's, before the ECO; sign-off measures its own on
 the final layout, which this run has not yet reached.
+
+ECO and threshold swaps
+=======================
+
+The first ECO round repaired on the extraction (291 cells new, resized,
+moved or reconnected, 660 nets routed again) and its route reached no
+marker; the stage took 4,289 s::
+
+   before:         setup WNS -18.7 ps at slow, hold WNS 1.8 ps at fast, 34 slew and 0 capacitance misses
+   after:          setup WNS 3.8 ps at slow, hold WNS 7.9 ps at fast, 0 slew and 0 capacitance misses
+   router markers: 0
+
+With nothing failing, the second round kept the design as it was (129 s),
+and the threshold-swap stage, whose margin is 3 ps, swapped no cell (119 s).
+Run 21 needed both ECO rounds and six swaps to reach +5.4 ps.
+
+Sign-off of the trial layout
+============================
+
+The final, GDS and views stages followed (every view read whole), and in
+``a`` (commit b626d5c), ``make signoff`` and ``signoff run signoff/twu.toml
+--release --out build/signoff/release -j 8`` ran side by side, beside a CI
+run of a clean clone. Neither recorded; both record checks compared with
+run 21's committed ``runs/signoff.csv``::
+
+   make signoff:   SIGNOFF PASS twu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+                   8 passed, 0 failed (own checks: scan, reset4, latency, floorplan, clocks and both self-tests)
+   --release:      PASS  record       40 of 40 items passed, 0 s
+                   SIGNOFF PASS twu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - Run 21, release 1.0
+     - This run, b626d5c
+   * - Setup at SS, func and shift
+     - +5.4 ps, +201.2 ps
+     - +3.8 ps, +201.2 ps
+   * - Hold at FF
+     - +8.1 ps
+     - +7.9 ps
+   * - Port skew, worst corner (at most 44.45 ps)
+     - 42.6 ps (FF)
+     - 15.6 ps
+   * - Clock slew at TT (at most 60 ps)
+     - 50.4 ps
+     - 53.0 ps
+   * - Power on the workload at TT (estimate): all, clock, registers,
+       other logic, SRAMs
+     - 79.8, 10.6, 12.7, 15.1, 41.4 mW
+     - 79.8, 10.7, 12.7, 15.0, 41.4 mW
+   * - IR drop (estimate)
+     - 1.25%
+     - 1.15%
+   * - Cell area, wire length
+     - 13,138 um2, 710,883 um
+     - 13,143 um2, 710,311 um
+   * - SLVT share of the final layout, tap, fill and decap left out
+     - not counted
+     - 19.2% (18,481 of 96,422 cells)
+   * - Utilisation of the L, floorplan and final layout
+     - 56.84%, not measured
+     - 56.84%, 58.89%
+
+.. image:: r23_final.png
+   :width: 480
+
+The trial's final layout from its GDS (``scripts/gds_picture.py``).
+
+This is a trial, not release 1.0.1: the build began on a clean checkout of
+0d68bb8 with an empty folder and moved to d9ace80 and then b626d5c, whose
+tree stage ``make`` ran in ``a`` after a trial of it in a folder of its
+own. Release 1.0.1
+needs its own run from an empty folder on a clean checkout of its commit,
+which routes a layout of its own.
