@@ -81,11 +81,11 @@ cts: resize
 		$(OPENROAD) flow/cts.tcl
 
 route: cts
-	@$(STAGE) route $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/route_settings.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) route $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/route_settings.tcl flow/repair_design_kept.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/route.tcl
 
 eco: route
-	@$(STAGE) eco $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/route_settings.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) eco $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/route_settings.tcl flow/repair_design_kept.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/eco.tcl
 
 # Run the ECO a second time on the first round's routed design
@@ -95,7 +95,7 @@ eco: route
 # at up to -3.4 ps on its new extraction, against +1.3 ps estimated.
 ECO2_DIR := $(FLOW_DIR)/eco2
 eco2: eco
-	@$(STAGE) eco2 $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef flow/eco.tcl flow/route_settings.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) eco2 $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef flow/eco.tcl flow/route_settings.tcl flow/repair_design_kept.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		sh -c 'mkdir -p $(ECO2_DIR) && cp $(FLOW_DIR)/5_eco.odb $(ECO2_DIR)/5_route.odb && cp $(FLOW_DIR)/5_eco.spef $(ECO2_DIR)/5_route.spef && \
 		env TWU_ROOT=$(CURDIR) TWU_BUILD=$(CURDIR)/$(ECO2_DIR) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit flow/eco.tcl && \
 		cp $(ECO2_DIR)/5_eco.odb $(FLOW_DIR)/5_eco2.odb'

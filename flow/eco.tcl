@@ -91,7 +91,8 @@ puts "ECO: $clock_nets clock nets kept as they are"
 # nets that it changes. On run 8's routed database this read exactly the
 # whole sign-off run's slack, where the global routes' estimate did not.
 global_route -start_incremental
-repair_design -verbose
+source $::env(TWU_ROOT)/flow/repair_design_kept.tcl
+repair_design_kept -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 report_corners "after repair, estimated"

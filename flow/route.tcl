@@ -109,7 +109,8 @@ foreach round {1 2} {
 
 # Repair slew and hold on the global routes
 # Only the nets of moved and new cells are routed again.
-repair_design
+source $::env(TWU_ROOT)/flow/repair_design_kept.tcl
+repair_design_kept
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_congestion_repair_design.rpt
