@@ -97,6 +97,7 @@ ECO2_DIR := $(FLOW_DIR)/eco2
 eco2: eco
 	@$(STAGE) eco2 $(FLOW_DIR)/5_eco2.odb $(FLOW_DIR)/5_eco.odb $(FLOW_DIR)/5_eco.spef flow/eco.tcl flow/route_settings.tcl flow/repair_design_kept.tcl flow/rc.tcl scripts/clock_report.tcl $(BACKEND_SCRIPTS) -- \
 		sh -c 'mkdir -p $(ECO2_DIR) && cp $(FLOW_DIR)/5_eco.odb $(ECO2_DIR)/5_route.odb && cp $(FLOW_DIR)/5_eco.spef $(ECO2_DIR)/5_route.spef && \
+		mkdir -p $(ECO2_DIR)/reports && cp $(FLOW_DIR)/reports/5_eco_drc.rpt $(ECO2_DIR)/reports/5_route_drc.rpt && \
 		env TWU_ROOT=$(CURDIR) TWU_BUILD=$(CURDIR)/$(ECO2_DIR) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 4 -exit flow/eco.tcl && \
 		cp $(ECO2_DIR)/5_eco.odb $(FLOW_DIR)/5_eco2.odb'
 

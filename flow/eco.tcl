@@ -43,10 +43,42 @@ set before [report_corners "routed"]
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $build/reports/5_eco_setup_before.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $build/reports/5_eco_hold_before.txt
 
+# Nets on the router markers that the routed design was left with
+# The routing stage's router can end with markers that its last iterations
+# no longer change: in run 25 the same 22 stood from its sixth iteration on,
+# in the directory's set clock gates and logic and on two fill_tdata pins.
+# The ECO routes those nets again with the changed ones, whatever the
+# timing. The report is the one that the router of the database read here
+# wrote (for the second round, the first round's, which the Makefile copies
+# in).
+set marker_report $build/reports/5_route_drc.rpt
+if {![file exists $marker_report]} {
+  error "no router report $marker_report for the routed design"
+}
+set marker_nets [dict create]
+set drc [open $marker_report]
+while {[gets $drc line] >= 0} {
+  if {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "router marker on net $net_name, which the routed design does not have"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set marker_nets $net_name 1
+      }
+    }
+  }
+}
+close $drc
+set route_markers [router_markers $marker_report]
+puts "ECO: the routed design has $route_markers router markers on [dict size $marker_nets] signal and clock nets"
+
 # Keep the routed design when nothing fails
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
-    && [dict get $before slew] == 0 && [dict get $before cap] == 0} {
-  puts "no setup, hold, slew or capacitance miss, so the ECO changes nothing"
+    && [dict get $before slew] == 0 && [dict get $before cap] == 0 && $route_markers == 0} {
+  puts "no setup, hold, slew, capacitance miss or router marker, so the ECO changes nothing"
+  file copy -force $marker_report $build/reports/5_eco_drc.rpt
   set report [open $build/reports/5_eco.txt w]
   puts $report [format "routed:         setup WNS %.1f ps at slow, hold WNS %.1f ps at fast, no change" \
     [dict get $before setup] [dict get $before hold]]
@@ -206,6 +238,9 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: $edge_nets nets with a kept wire ending on a worker edge over a pin"
+dict for {net_name one} $marker_nets {
+  dict set nets $net_name 1
+}
 
 set rerouted 0
 foreach net_name [dict keys $nets] {
