@@ -305,6 +305,23 @@ fill or SRAMs.
      - not routed
      - not measured
 
+   * - 25
+     - 42a7f9e (RTL 753cf33), then 7596ba9 and 40e5f09 for routing and
+       the ECO
+     - release build of the mended design from an empty folder: routed,
+       one ECO round; the second round and sign-off open
+     - 0.0 after the repair after placement; -25.8 after the tree; +5.7 at
+       global route after repair; -46.9 extracted; -4.7 estimated and -55.7 extracted after
+       the first ECO round
+     - 0 after the repair after placement; -0.04 after the tree; 0 at
+       global route; -1.18 extracted; -0.70 after the first ECO round
+     - +7.5 after the tree; +9.7 at global route; -2.1 extracted;
+       -21.0 after the first ECO round
+     - 0 at global route
+     - 0 router markers after 10 iterations and after the ECO
+       round's 8
+     - 13,101.6 routed (96,019 cells, 22.0% SLVT)
+
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,
 `Run 5 <r05_clock_tree.rst>`_,
@@ -321,4 +338,5 @@ Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 21 <r21_scan_flop_repair.rst>`_,
 `Run 22 <r22_release.rst>`_,
 `Run 23 <r23_rebuild_port_skew.rst>`_,
-`Run 24 <r24_mended_rtl_placement.rst>`_.
+`Run 24 <r24_mended_rtl_placement.rst>`_,
+`Run 25 <r25_release_build.rst>`_.
