@@ -184,7 +184,19 @@ endpoints are again the directory's (``u_dir/snap_entry_pend[6]`` -55.7 ps,
 ``snap_entry_valid[6]`` -34.0 ps, ``snap_entry_tag[99]`` -28.9 ps), and
 the hold miss is one scan input, ``u_dir/entry_tag[952]/SI``, at
 -21.0 ps. Which of the 1,633 nets routed again grew beyond the repair's
-estimate was not read.
+estimate was not read. The worst path, read afterwards in a session of its
+own on ``5_eco.odb`` with its SPEF at both corners, starts at a tap
+register clocked 469.4 ps after the edge at SS (the mean is 439.9 ps) and
+crosses two nets of ten loads each with long wires (fanout, load in fF,
+slew and delay in ps)::
+
+     10   11.0  172.0   87.8  647.6 ^ u_tap/_4459_/Y (INVx1_ASAP7_75t_R)
+      4    2.9   48.8   81.1  728.7 ^ u_dir/_22075_/Y (OR3x1_ASAP7_75t_R)
+     10   43.2  283.6  115.4  844.1 ^ u_dir/_22076_/Y (OR3x2_ASAP7_75t_L)
+     11   12.9   48.8  138.4  982.5 ^ u_dir/place59621/Y (BUFx5_ASAP7_75t_L)
+
+Every one of the 110 pins over the slew limit after the round is in the
+directory.
 
 The second round did not run: the running ``make`` still held the
 Makefile of 7596ba9, whose second round does not copy the first round's
