@@ -53,8 +53,8 @@ def main():
     markers = 0
     with open(report_path) as report:
         text = report.read()
-    for block_text in text.split("violation type:")[1:]:
-        found = pattern.search(block_text)
+    for entry in text.split("violation type:")[1:]:
+        found = pattern.search(entry)
         if not found:
             sys.exit("FAIL: a marker without a bbox in " + report_path)
         x = (float(found.group(1)) + float(found.group(3))) / 2
@@ -62,7 +62,7 @@ def main():
         key = (int(x // CELL), int(y // CELL))
         counts[key] = counts.get(key, 0) + 1
         markers += 1
-    if markers == 0 and "violation type:" not in text:
+    if markers == 0:
         print("no marker in " + report_path)
     for (cx, cy), count in counts.items():
         shade = min(1.0, count / FULL)
