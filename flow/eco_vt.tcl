@@ -3,16 +3,16 @@
 set build $::env(TWU_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Load the second ECO round's design at both corners, with the tree built
+# Load the split stage's design at both corners, with the tree built
 source $::env(TWU_ROOT)/flow/corners.tcl
-read_db $build/5_eco2.odb
+read_db $build/5_eco_slew.odb
 set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(TWU_ROOT)/flow/rc.tcl
-read_spef -corner slow $build/eco2/5_eco.spef
-read_spef -corner fast $build/eco2/5_eco.spef
+read_spef -corner slow $build/5_eco_slew.spef
+read_spef -corner fast $build/5_eco_slew.spef
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -46,7 +46,7 @@ proc report_slack {label} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast" $label \
     [worst_slack -scene slow -max] [total_negative_slack -scene slow -max] [worst_slack -scene fast -min]]
 }
-report_slack "second ECO round"
+report_slack "slew split"
 
 # Swap the LVT and RVT cells of each failing path to SLVT
 # The repairs of both ECO rounds estimated the changed nets before they were

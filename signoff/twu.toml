@@ -117,5 +117,5 @@ reason = "The synchronised core reset, a slow level, tells the APB side to end e
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "Each reset pin feeds only its own two-flop synchroniser, whose output resets its domain synchronously."
+modes = ["func", "shift"]
+reason = "Each reset pin feeds only its own two-flop synchroniser, whose output resets its domain synchronously. The shift mode leaves scan_en free, so the pins reach the synchronisers' first stages there as well."
