@@ -1,5 +1,5 @@
 =====================================================================
-Run 25: the release build of the mended design, through routing
+Run 25: the release build of the mended design, to a first sign-off
 =====================================================================
 
 This run is the release build of the RTL frozen at commit 753cf33 with the
@@ -12,7 +12,9 @@ a fault of the flow, mended in commit 7596ba9, and commit 40e5f09 changed
 the ECO while the router still held markers; the clone was moved to each
 of them with ``git pull``, and ``make`` went on from the
 stages that their content stamps left up to date. Neither commit changes an
-input of synthesis, placement or the tree.
+input of synthesis, placement or the tree. A later session moved it to
+14dd9ba for the second ECO round and the first sign-off run, and to
+ffc6f88 for the slew split that the sign-off run called for.
 
 Synthesis to the tree
 =====================
@@ -198,13 +200,141 @@ slew and delay in ps)::
 Every one of the 110 pins over the slew limit after the round is in the
 directory.
 
-The second round did not run: the running ``make`` still held the
-Makefile of 7596ba9, whose second round does not copy the first round's
+The second round did not run at first: the running ``make`` still held
+the Makefile of 7596ba9, whose second round does not copy the first round's
 router report into its folder, and ``flow/eco.tcl`` of 40e5f09 stopped, as
-it should, on the missing report. The session ended before a second round
-could run to its end, so the build stands at the first round's database
-(``5_eco.odb``, stamped), from which ``make signoff RECORD=1`` in the same
-clone goes on with the second round.
+it should, on the missing report. The next session moved the clone to
+commit 14dd9ba (``git pull``; no stage input had changed since 40e5f09) and
+ran ``make signoff RECORD=1`` in it, which went on from the second round.
+
+Which nets grew beyond the first round's estimate was read afterwards on
+the worst path, in sessions of their own on ``5_route.odb`` and
+``5_eco.odb`` with their SPEF: the first round had resized
+``u_dir/_22076_`` from OR3x1 SLVT to OR3x2 LVT, and its output net, routed
+again, carried 43.2 fF against 23.0 fF before the round, which took the
+path from -8.6 ps to -55.7 ps. The round's repair estimates every net that
+it changes with the wire load model (EST-0027), which has no wire on this
+kit; a trial repair on ``5_route.odb`` with the placement model estimating
+the changed nets (``estimate_parasitics -placement`` ahead of
+``read_spef``, which then annotates every other net) read -9.9 ps after its
+setup repair; the round itself, with the wire load model, estimated -4.7 ps
+after its setup and hold repairs. Most of the 51.0 ps is in the new routes,
+not in the estimate.
+
+The second ECO round
+====================
+
+``make`` found the first round's database up to date and ran the second
+round on it (4,037 s)::
+
+   routed: setup WNS -55.7 ps, TNS -696.1 ps at slow; hold WNS -21.0 ps, TNS -21.0 ps at fast; 110 slew and 0 capacitance misses
+   [INFO RSZ-0034] Found 11 slew violations.
+   [INFO RSZ-0038] Inserted 5 buffers in 11 nets.
+   [INFO RSZ-0051] Resized 50 instances: 12 up, 0 up match, 0 down, 38 VT
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   after repair, estimated: setup WNS 5.3 ps, TNS 0.0 ps at slow; hold WNS 8.0 ps, TNS 0.0 ps at fast; 55 slew and 0 capacitance misses
+   ECO: 165 cells new, resized, moved or reconnected, 536 nets to route again
+
+Its router left 8,160 markers after its first iteration, then 1,442,
+1,085, 78, 5, 5 and none after its seventh (1 h 1 min, 645,837 um). On
+its own extraction::
+
+   after:          setup WNS -7.4 ps at slow, hold WNS 7.6 ps at fast, 46 slew and 0 capacitance misses
+
+The worst setup endpoints were ``u_dir/clear_pending`` (-7.4 ps) and
+eight ``u_dir/entry_tag`` registers (-3.4 to -1.6 ps).
+
+The first final layout and its sign-off
+=======================================
+
+The threshold swaps (``flow/eco_vt.tcl``, 108 s) swapped 52 cells to SLVT
+in one round and took setup to +5.1 ps, hold +7.6 ps. The final stage,
+the GDS and the views followed, and the views' load check passed.
+``scripts/signoff_all.sh`` then gave SIGNOFF FAIL: 25 check items passed
+and three failed.
+
+* electrical: 46 pins over the 320 ps slew limit at SS (31 at TT, 32 at
+  FF), worst ``u_dir/_20549_/C`` at 349.1 ps. They are loads of five
+  directory nets of 27 to 37 loads each, driven by BUFx5 to BUFx12f; the
+  slew at each net's near loads was 62 to 191 ps and at its far loads, 20
+  to 40 um away, up to 349 ps. ``repair_design`` on this extraction (read
+  in a session of its own) found the five nets, buffered one and left 44
+  misses.
+* clocks: 14 of 11,098 clock pins over 60 ps at TT, worst
+  ``u_dir/entry_tag[213]`` at 70.4 ps, on four leaf nets of the directory's
+  set clocks (``g_set[2]``, ``[3]``, ``[4]`` and ``[6]``), each a BUFx12f
+  with 12 to 14 registers over up to 40 um (21 pins over 60 ps at SS).
+* crossings: in the shift mode, ``rst_n`` and ``presetn`` reach the first
+  stages of their synchronisers (``u_core_reset.held``,
+  ``u_apb_reset.held``) with no ``[[crossing]]`` entry for that mode. The
+  shift mode now leaves ``scan_en`` free, so these functional inputs are
+  live in it; the reset entry named the ``func`` mode only.
+
+The first final layout from its GDS (``$PYTHON_EXE scripts/gds_picture.py
+build/flow/6_final.gds build/flow/6_final.def runs/r25_first_final.png``):
+
+.. image:: r25_first_final.png
+   :width: 640
+
+Every other item passed on that layout: setup +5.1 ps at SS in ``func``,
+hold, port skew (25.9 ps at SS, 24.5 ps at FF), drc, lvs, IR drop (1.20%
+on VDD, 1.25% on VSS) and power (79.77 mW at TT on the workload). Of the
+project's own checks the scan shift, the four-state reset run, the latency
+assertions, the floorplan and Vt checks (22.2% SLVT) and both self-tests
+passed.
+
+Commit ffc6f88 adds the stage ``eco-slew`` (``flow/eco_slew.tcl``, routing
+procedures in ``flow/eco_route.tcl``) between the second ECO round and the
+threshold swaps, and lists the reset crossing in both modes. On the second
+round's database, without its routing, the stage split the five signal
+nets (8 to 22 loads each to a new BUFx6f) and the four clock leaf nets (6
+to 11 registers each to a copy of the net's BUFx12f, driven from the same
+net).
+
+The slew split
+==============
+
+The clone was moved to ffc6f88, and ``make signoff RECORD=1`` ran the new
+stage on the second round's database (5,961 s). It read 46 slew misses and
+21 clock pins over 60 ps at SS on four nets, split five signal nets (8 to
+22 loads each to a new BUFx6f) and four clock leaf nets (6 to 11 registers
+each to a copy of the net's BUFx12f), and routed 32 nets again: the 18
+that it changed, ``clk`` and ``pclk``, and 17 with a kept wire ending on a
+worker edge (some counted in both). Its router left 2,167 markers after
+its first iteration, then 908, 766, 230, 99, 44, 35, 19, 19, 1, 1 and none
+after its twelfth (1 h 32 min, 646,079 um). The global router took the
+non-default rule off the three set-clock nets that feed the copies
+(GRT-0273). On its own extraction (``5_eco_slew.txt``)::
+
+   second ECO round: setup WNS -7.4 ps, TNS -33.7 ps at slow; hold WNS 7.6 ps at fast; 46 slew misses
+   after the split, extracted: setup WNS -8.8 ps, TNS -94.6 ps at slow; hold WNS -6.3 ps at fast; 5 slew misses
+   clock pins over 60 ps at SS after the split: 0, worst 57.1 ps
+   router markers: 0
+   antenna nets:   0
+
+Every clock pin is now under 60 ps at SS, and so under the limit at TT.
+The five pins left over 320 ps (up to 327.2 ps) are loads of one net,
+driven by ``u_dir/wire67548`` (BUFx12f RVT). Three hold misses are new,
+all at scan inputs in the directory: ``u_dir/g_set[4].untouched[0]/SI``
+(-6.3 ps), ``u_dir/entry_tag[129]/SI`` (-5.1 ps) and
+``u_dir/entry_tag[250]/SI`` (-1.6 ps). Read on both databases in
+sessions of their own, the first one's capture clock arrives 19.2 ps later
+than before the split: the net from ``g_set[4]``'s first clock buffer,
+routed again to reach the copy's input, carries 33.8 fF against 21.4 fF,
+and the next buffer's delay at FF grew from 19.8 to 36.4 ps. The launch
+side is unchanged, and the path already runs through four RVT hold
+buffers.
+
+The threshold swaps stopped the build on the hold miss, as they must::
+
+   Error: eco_vt.tcl, 107 the threshold swaps left hold at -6.28619381284849 ps
+
+A trial of ``flow/eco_vt.tcl`` in a session of its own (its result not
+written) that first swapped ``u_dir/wire67548`` to SLVT cleared the five
+slew misses (worst 318.9 ps at SS), and its two swap rounds (65 cells)
+took setup to +4.6 ps; hold stayed at -6.3 ps, since no swap slows the
+scan path. Swapping the four copies to SLVT instead made setup -14.5 ps and
+left hold as it was.
 
 What this run shows
 ===================
@@ -212,14 +342,26 @@ What this run shows
 * The stages up to the tree repeat their trials exactly; the placement fix
   of run 24 holds.
 * The global routes and their repair are met (+5.7 ps, +9.7 ps), but
-  detailed routing and the ECO lose 50 ps or more in the directory's part
-  of the die, which the router found the hardest to route: 4,500 of 7,019
-  markers after its iteration 2, 188 of 221 slew misses, and each of the
-  20 worst setup endpoints before and after the ECO round. The placement
-  of run 24's fix has less wire than the builds of the flow before it
-  (474,399 um legalised, against 556,387 to 558,548 um in run 24's other
-  builds); how densely it packs the directory against run 21's layout was
-  not measured.
-* Not done: the second ECO round, the threshold swaps, the final stage,
-  the GDS, the views, ``make signoff`` and ``signoff run --release``. No
-  figure of this run is a sign-off figure.
+  detailed routing and the first ECO round lose 50 ps or more in the
+  directory's part of the die, which the router found the hardest to
+  route: 4,500 of 7,019 markers after its iteration 2, 188 of 221 slew
+  misses, and each of the 20 worst setup endpoints before and after the
+  first round. The placement of run 24's fix has less wire than the builds
+  of the flow before it (474,399 um legalised, against 556,387 to 558,548
+  um in run 24's other builds); how densely it packs the directory against
+  run 21's layout was not measured.
+* The second ECO round and the threshold swaps met setup (+5.1 ps) and
+  hold (+7.6 ps), and a whole sign-off run passed every item but three:
+  46 slew misses, 14 clock pins over 60 ps at TT and the reset crossings
+  in the shift mode, all three mended or listed in commit ffc6f88.
+* The slew split cleared the clock pins and 41 of the 46 slew misses, but
+  routing the set-clock nets that feed its copies of the clock buffers
+  again made them slower, and three scan inputs in the directory lost
+  hold (-6.3 ps). The flow has no stage after the split that repairs
+  hold: a split must leave the nets above the copied buffer as they are,
+  or be followed by a hold repair that routes. A trial showed that one
+  threshold swap clears the five slew misses left and that the swaps meet
+  setup (+4.6 ps).
+* Not done: a layout that passes the threshold swaps, the final stage of
+  it, ``make signoff`` on it and ``signoff run --release``. The figures of
+  the first sign-off run are of a layout that failed it.
