@@ -41,7 +41,7 @@ OPENROAD := env TWU_ROOT=$(CURDIR) TWU_BUILD=$(CURDIR)/$(FLOW_DIR) FLOW_HOME=$(F
 SDC := flow/twu_flow.sdc constraints/twu_func.sdc constraints/twu_ports.sdc constraints/twu_crossings.sdc
 BACKEND_SCRIPTS := flow/padding.tcl flow/clock_keep.tcl flow/corners.tcl flow/reports.tcl flow/twu_backend.sdc $(filter-out flow/twu_flow.sdc,$(SDC))
 
-.PHONY: synth floorplan pdn scan place resize ci-flow check-floorplan early cts route eco eco2 eco-slew eco-vt final gds
+.PHONY: synth floorplan pdn scan place resize ci-flow check-floorplan early cts route eco eco2 eco-slew eco-hold eco-vt final gds
 
 synth:
 	@$(STAGE) synth $(FLOW_DIR)/1_synth.odb design.json $(RTL) flow/config.mk -- \
@@ -106,9 +106,15 @@ eco-slew: eco2
 	@$(STAGE) eco-slew $(FLOW_DIR)/5_eco_slew.odb $(FLOW_DIR)/5_eco2.odb $(ECO2_DIR)/5_eco.spef flow/eco_slew.tcl flow/eco_route.tcl flow/route_settings.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/eco_slew.tcl
 
-# Swap the last failing paths' cells to SLVT, which moves no wire
-eco-vt: eco-slew
-	@$(STAGE) eco-vt $(FLOW_DIR)/5_eco_vt.odb $(FLOW_DIR)/5_eco_slew.odb $(FLOW_DIR)/5_eco_slew.spef flow/eco_vt.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
+# Buffer the hold misses that the split left
+eco-hold: eco-slew
+	@$(STAGE) eco-hold $(FLOW_DIR)/5_eco_hold.odb $(FLOW_DIR)/5_eco_slew.odb $(FLOW_DIR)/5_eco_slew.spef flow/eco_hold.tcl flow/eco_cells.tcl flow/eco_route.tcl flow/route_settings.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
+		$(OPENROAD) flow/eco_hold.tcl
+
+# Swap the drivers of nets over the slew limit and the last failing paths'
+# cells to SLVT, which moves no wire
+eco-vt: eco-hold
+	@$(STAGE) eco-vt $(FLOW_DIR)/5_eco_vt.odb $(FLOW_DIR)/5_eco_hold.odb $(FLOW_DIR)/5_eco_hold.spef flow/eco_vt.tcl flow/eco_cells.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/eco_vt.tcl
 
 final: eco-vt

@@ -3,16 +3,17 @@
 set build $::env(TWU_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Load the split stage's design at both corners, with the tree built
+# Load the hold repair's design at both corners, with the tree built
 source $::env(TWU_ROOT)/flow/corners.tcl
-read_db $build/5_eco_slew.odb
+read_db $build/5_eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 source $::env(TWU_ROOT)/flow/rc.tcl
-read_spef -corner slow $build/5_eco_slew.spef
-read_spef -corner fast $build/5_eco_slew.spef
+source $::env(TWU_ROOT)/flow/eco_cells.tcl
+read_spef -corner slow $build/5_eco_hold.spef
+read_spef -corner fast $build/5_eco_hold.spef
 set block [ord::get_db_block]
 file mkdir $build/reports
 
@@ -46,7 +47,34 @@ proc report_slack {label} {
   puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast" $label \
     [worst_slack -scene slow -max] [total_negative_slack -scene slow -max] [worst_slack -scene fast -min]]
 }
-report_slack "slew split"
+report_slack "hold repair"
+
+# Swap the driver of each net with a load over the slew limit to SLVT
+# After the slew split of run 25 five loads of one net, driven by a BUFx12f
+# of RVT, stayed at up to 327.2 ps; a trial swap of the driver took them
+# to 318.9 ps. A driver that has no SLVT twin of the same layout stays.
+set slew_swaps {}
+foreach pin_name [eco_slew_misses $build/reports/5_eco_vt_slew_before.txt] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"]
+  if {$driver eq ""} {
+    continue
+  }
+  set db_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$db_inst eq "NULL" || [$db_inst isDoNotTouch]} {
+    continue
+  }
+  set name [[$db_inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem]} {
+    continue
+  }
+  set fast_master [[ord::get_db] findMaster ${stem}SL]
+  if {$fast_master eq "NULL" || ![same_layout [$db_inst getMaster] $fast_master]} {
+    continue
+  }
+  replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */${stem}SL] 0]
+  lappend slew_swaps "[$db_inst getName] $name ${stem}SL"
+}
+puts "slew driver swaps: [llength $slew_swaps]; [sta::max_slew_violation_count] slew misses left"
 
 # Swap the LVT and RVT cells of each failing path to SLVT
 # The repairs of both ECO rounds estimated the changed nets before they were
@@ -95,8 +123,13 @@ set hold [worst_slack -scene fast -min]
 set setup [worst_slack -scene slow -max]
 set report [open $build/reports/5_eco_vt.txt w]
 foreach channel [list stdout $report] {
-  puts $channel [format "threshold swaps: %d cells; setup WNS %.1f ps at slow, hold WNS %.1f ps at fast" \
-    [llength $swapped] $setup $hold]
+  puts $channel [format "threshold swaps: %d cells; setup WNS %.1f ps at slow, hold WNS %.1f ps at fast; %d slew misses" \
+    [llength $swapped] $setup $hold [sta::max_slew_violation_count]]
+  puts $channel "slew driver swaps: [llength $slew_swaps]"
+  foreach line $slew_swaps {
+    puts $channel "  $line"
+  }
+  puts $channel "path swaps: [llength $swapped]"
   foreach line $swapped {
     puts $channel "  $line"
   }
