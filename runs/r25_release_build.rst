@@ -362,6 +362,11 @@ What this run shows
   or be followed by a hold repair that routes. A trial showed that one
   threshold swap clears the five slew misses left and that the swaps meet
   setup (+4.6 ps).
+* Commit a573c6b adds the stage ``eco-hold`` after the split: on the
+  split's database, with its routing left out, it inserted 5 hold buffers
+  (+3.3 ps estimated) and listed 10 nets to route again, and the threshold
+  swaps now swap the drivers of nets over the slew limit first (in a trial
+  on the split's database, one driver, which cleared the five misses).
 * Not done: a layout that passes the threshold swaps, the final stage of
   it, ``make signoff`` on it and ``signoff run --release``. The figures of
   the first sign-off run are of a layout that failed it.
