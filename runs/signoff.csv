@@ -23,17 +23,17 @@ twu,bench_strip1_lost_to_seams_pct,0.03
 twu,bench_strip1_pixels_per_kcycle,844.5
 twu,bench_tile_requests,1312
 twu,bench_yaw_pixels_per_kcycle,893.3
-twu,cell_area_um2,13137.8
-twu,core_area_um2,38862.1
-twu,die_area_um2,40608.2
+twu,cell_area_um2,13120
+twu,core_area_um2,38762.7
+twu,die_area_um2,40507.6
 twu,excepted_endpoints,1916
-twu,exceptions,17
-twu,hold_slack_ns,0.008116
+twu,exceptions,16
+twu,hold_slack_ns,0.003246
 twu,max_delays_ns,0.889
 twu,period_ns,0.889
 twu,pixel_rate_mpixel_s,949.275
-twu,power_mw,79.8338
-twu,setup_slack_ns,0.005437
-twu,synth_cells,92309
-twu,timed_endpoints,46006
-twu,wire_length_um,710883
+twu,power_mw,79.7736
+twu,setup_slack_ns,0.004085
+twu,synth_cells,92106
+twu,timed_endpoints,57230
+twu,wire_length_um,646076
