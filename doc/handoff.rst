@@ -6,17 +6,17 @@ mainmast-twu is hardened as one flat ASAP7 block, ``twu``, on an L-shaped
 outline of 238.140 by 170.100 um whose top-right corner is notched out above
 y = 93.555 um and right of x = 142.884 um. It holds about 96,000 cells
 besides taps and fillers, and eight ``fakeram_256x64`` SRAMs, and it is
-timed at 889 ps at the slow corner. The views listed below were written from
-release 1.0's layout, whose outline was 237.600 by 170.910 um with its notch
-above y = 95.850 um and right of x = 144.288 um. This guide lists the views that you integrate it
+timed at 889 ps at the slow corner. This guide lists the views that you integrate it
 with, how each is made and how it was read back. What the chip around the
 block must provide is in *mainmast-twu integration*, and the port rules are
 in *mainmast-twu interface*.
 
 The views are taken from the final database once it is signed off. The ones
-described here were made from the final layout of run 21, which release
-1.0 (commit e56cc95, tagged ``v1.0``) signed off with SIGNOFF PASS in run
-22. Detailed routing does not repeat (run 23): the stages up to the repair
+described here were made from the final layout of run 25, the release build
+of the RTL frozen at commit 753cf33, which release 1.0.1 (commit d397e49)
+signed off with SIGNOFF PASS in ``make signoff`` and in ``signoff run
+--release``.
+Detailed routing does not repeat (run 23): the stages up to the repair
 after placement give byte-equal databases and the tree and global routes
 equal figures, but each build routes a layout of its own, and every later
 stage, the views and their figures follow it. Views made by ``make views``
@@ -181,7 +181,7 @@ capacitances in fF (``set_units``), and each file ends with the line
 
 Note that sign-off picks the register at each corner on its own, so a budget
 can differ from sign-off's by the distance between the two registers'
-arrivals, under 1 ps on run 21.
+arrivals, under 0.5 ps on run 25.
 
 Load check
 ==========
@@ -226,14 +226,13 @@ kit's LEF cells without Liberty as for LVS, may name masters that have no
 Liberty cell (ORD-2011). The check also counts, without
 judging them, the drivers that have no load (the tree builder's dummy clock
 loads, which have no wire and so no SPEF entry) and the unconstrained
-endpoints. In shift, OpenSTA passes no clock edge through a clock gate whose
-test enable is held at 1, so it leaves the gated registers untimed, which
-sign-off times. The logs are in ``views/logs/check_*.log``.
+endpoints. The shift mode holds no pin by case analysis, so every clock
+gate passes its clock there too. The logs are in ``views/logs/check_*.log``.
 
-Views of run 21
+Views of run 25
 ===============
 
-The views of run 21's final layout were made by ``make views`` in the build
+The views of run 25's final layout were made by ``make views`` in the build
 folder of that run, and the load check passed on them. It read:
 
 .. list-table::
@@ -244,37 +243,33 @@ folder of that run, and the load check passed on them. It read:
      - Read
    * - ``twu.lef``
      - 313 signal pins (138 shapes on M4, 175 on M5), ``VDD`` and ``VSS``
-       with 22 M9 shapes each, the L outline blocked on M1 to M7 and 31 M8
-       straps
+       with 22 M9 shapes each, the L outline of 238.140 by 170.100 um
+       blocked on M1 to M7 and 31 M8 straps
    * - ``twu_slow.lib``, ``twu_fast.lib``
-     - cell ``twu``, 313 pins, 486 timing arc sets, area 18,643 um2 each
+     - cell ``twu``, 313 pins, 486 timing arc sets, area 18,627 um2 each
    * - ``twu_physical.v``
-     - 541,569 instances, 96,394 nets, 315 ports
+     - 529,421 instances, 96,266 nets, 315 ports
    * - ``twu.v``
-     - 96,352 instances with 8 SRAMs, 96,400 nets, 313 ports
+     - 96,227 instances with 8 SRAMs, 96,272 nets, 313 ports
    * - ``twu_slow.spef``, ``twu_fast.spef``
-     - every driver with a load annotated. 665 drivers have no load
+     - every driver with a load annotated. 668 drivers have no load
    * - ``twu_func.sdc``
      - 2 clocks, 382 input and 240 output delays, 7 ``set_max_delay``, 7
        ``set_false_path``, 313 loads, 193 driving cells, 9 case analyses and
        4 derates. No unconstrained endpoint
    * - ``twu_shift.sdc``
-     - as in ``func`` with both clocks at 10 ns and 1 case analysis. 10,150
-       endpoints unconstrained in OpenSTA
+     - as in ``func`` with both clocks at 10 ns and no case analysis, so
+       that ``scan_en`` is timed from both clocks. No unconstrained endpoint
    * - ``twu.gds``
-     - one top cell ``twu`` of 237.600 by 170.910 um, 8 SRAMs, 96,344
-       standard cells, 445,217 taps and fillers, 315 pin labels
+     - one top cell ``twu`` of 238.140 by 170.100 um, 8 SRAMs, 96,219
+       standard cells, 433,194 taps and fillers, 315 pin labels
 
 Read with the netlist and the SPEF in OpenSTA, ``twu_func.sdc`` gives setup
-+5.4 ps (TNS 0) at the slow corner and hold +8.1 ps at the fast corner, the
-figures of run 21's sign-off. ``twu_shift.sdc`` gives setup +201.2 ps and
-hold +26.0 ps at the slow corner and hold +8.1 ps at the fast one. The
-reference register of each clock lies within 0.05 ps of the mean arrival at
-both corners in ``func``, and within 0.9 ps in ``shift``.
-
-On run 13's views, a sample of every 50th unconstrained scan input in
-``shift`` (129) found 128 on registers clocked through a clock gate and one
-fed from such a register. The sample was not repeated on run 21.
++4.1 ps (TNS 0) at the slow corner and hold +3.2 ps at the fast corner.
+``twu_shift.sdc`` gives setup +164.3 ps and hold +20.6 ps at the slow
+corner, and setup +489.0 ps and hold +3.2 ps at the fast one. The
+reference register of each clock lies within 0.3 ps of the mean arrival at
+both corners in both modes.
 
 The check was seen to fail on three broken views of run 13, each in a copy
 of the views with that one file changed, and ended with ``FAIL`` and exit status 1
@@ -304,7 +299,7 @@ Estimates
 The SRAM has a typical view only, and both corners read that view. Every
 figure that rests on an SRAM is therefore an estimate:
 
-* the ``area`` of the cell in both models (18,643 um2), which counts the
+* the ``area`` of the cell in both models (18,627 um2), which counts the
   eight SRAMs at their placeholder size
 * the SRAM layout, which the GDS leaves empty, and its abstract, which the
   block's obstructions cover

@@ -118,7 +118,7 @@ Scan test
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. Every
 flop is an SDFH scan flop (``SDFHx1`` in RVT or SLVT, and one ``SDFHx4``),
 whose only output QN feeds the next stage, so a chain inverts a bit once per
-flop. The lengths below are those of run 21's final netlist, as the
+flop. The lengths below are those of run 25's final netlist, as the
 project's scan check traced and shifted them.
 
 .. list-table::
@@ -129,11 +129,11 @@ project's scan check traced and shifted them.
      - Clock
      - Flops
      - ``scan_out`` against ``scan_in``
-   * - 0 to 5
+   * - 0 and 3
      - ``clk``
      - 1,572
      - not inverted
-   * - 6
+   * - 1, 2, 4, 5 and 6
      - ``clk``
      - 1,573
      - inverted
@@ -154,7 +154,7 @@ A test runs in the shift mode of the block's constraints (``twu_shift.sdc``):
 ``scan_en`` also drives the test enable of every clock gate, so every gated
 clock runs during shift. The SRAMs are not scanned, so your patterns must
 treat their read data as unknown. The project's scan check has run the shift
-of step 2 on run 21's netlist (every bit came back after its chain's length),
+of step 2 on run 25's netlist (every bit came back after its chain's length),
 but no capture pattern and no fault coverage have been run. In functional
 mode the test controller must hold ``scan_en`` and every ``scan_in`` low,
 because the functional constraints time the block with both at 0.
@@ -206,8 +206,8 @@ The block keeps its static IR drop within 3% of the 0.7 V supply (21 mV) on
 each rail, measured from its M9 pins. The block is flat, so the whole 3% is
 its own, and the drop of the chip grid above the pins comes on top of it.
 
-Sign-off of run 21's final layout (``make signoff`` of commit dac8a12) and
-of release 1.0 (run 22) gave these figures on the workload, at the typical corner with the activity of the testbench's
+Sign-off of run 25's final layout (``make signoff`` of commit a573c6b, and
+the release run) gave these figures on the workload, at the typical corner with the activity of the testbench's
 ``workload`` run over 210.3 us, ``clk`` at 889 ps and ``pclk`` at 5 ns:
 
 .. list-table::
@@ -225,22 +225,22 @@ of release 1.0 (run 22) gave these figures on the workload, at the typical corne
      - 41.4 mW
      - yes
    * - Standard cells
-     - 38.4 mW
+     - 38.3 mW
      - no
    * - of them, the clock network
-     - 10.6 mW
+     - 11.2 mW
      - no
    * - of them, registers
      - 12.7 mW
      - no
    * - of them, other logic
-     - 15.1 mW
+     - 14.4 mW
      - no
    * - IR drop on ``VDD``
-     - 8.76 mV (1.25%)
+     - 8.38 mV (1.20%)
      - yes
    * - IR drop on ``VSS``
-     - 8.33 mV (1.19%)
+     - 8.71 mV (1.25%)
      - yes
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -261,7 +261,7 @@ timing view only. Every figure that rests on it is an estimate:
   adds 2.0 mW for each SRAM (``power.macro_mw`` of the limits), the
   specification's figure at full read rate, to the power that the SRAM's
   typical-only Liberty view gives at the workload's activity. The 41.4 mW
-  of the eight SRAMs in run 21 are thus about 25.4 mW of Liberty power and
+  of the eight SRAMs in run 25 are thus about 25.4 mW of Liberty power and
   16 mW added, and the IR analysis carries both: more than the 2.0 mW per
   SRAM that the requirements name for it
 * the area in the Liberty views, which counts the SRAMs.

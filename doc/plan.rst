@@ -619,7 +619,7 @@ Static IR drop is analysed at the typical corner (0.7 V) with the activity of
 the workload run. Each SRAM draws the power of its typical-only Liberty view
 at that activity plus 2.0 mW, the figure at full read rate, which sign-off
 adds to it; both are estimates. The added part alone is 16 mW for the eight
-SRAMs, about 23 mA; with the Liberty part they drew 41.4 mW in run 21's
+SRAMs, about 23 mA; with the Liberty part they drew 41.4 mW in run 25's
 sign-off, which the drop analysis carries. The limit is 3% on each rail,
 which is 21 mV on VDD and 21 mV on VSS, measured from the M9 pins. The block is
 flat, so the whole 3% is its own share, and the drop in the chip grid above the

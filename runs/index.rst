@@ -306,27 +306,26 @@ fill or SRAMs.
      - not measured
 
    * - 25
-     - 42a7f9e (RTL 753cf33), then 7596ba9, 40e5f09, 14dd9ba and
-       ffc6f88 for the later stages
+     - 42a7f9e (RTL 753cf33), then 7596ba9, 40e5f09, 14dd9ba, ffc6f88,
+       a573c6b and d397e49 for the later stages
      - release build of the mended design from an empty folder: routed,
-       two ECO rounds and threshold swaps, a first sign-off run (failed on
+       two ECO rounds, threshold swaps and a first sign-off run (failed on
        slew, clock slew and the shift mode's reset crossings), then the
-       slew split, on whose hold miss the swaps stopped
+       slew split, a hold repair, the swaps again and SIGNOFF PASS in
+       ``make signoff`` and the release run (release 1.0.1)
      - 0.0 after the repair after placement; -25.8 after the tree; +5.7 at
-       global route after repair; -46.9 extracted; -55.7 after the first
-       ECO round, -7.4 after the second, +5.1 after the swaps (sign-off
-       +5.1); -8.8 after the slew split
+       global route after repair; -46.9 extracted; -55.7 and -7.4 after
+       the ECO rounds; -8.8 after the slew split, -8.2 after the hold
+       repair; sign-off +4.1
      - 0 after the repair after placement; -0.04 after the tree; 0 at
        global route; -1.18 extracted; -0.70 and -0.03 after the ECO
-       rounds; -0.09 after the slew split
-     - +7.5 after the tree; +9.7 at global route; -2.1 extracted;
-       -21.0 and +7.6 after the ECO rounds (sign-off +7.6 at FF); -6.3
-       after the slew split
+       rounds; 0 at sign-off
+     - +7.5 after the tree; +9.7 at global route; -2.1 extracted; -21.0
+       and +7.6 after the ECO rounds; -6.3 after the slew split, +3.2
+       after the hold repair; sign-off +3.2 at FF
      - 0 at global route
-     - 0 router markers after 10 iterations, after the ECO rounds' 8 and
-       7 and after the slew split's 12
-     - 13,101.6 routed (96,019 cells, 22.0% SLVT); 13,118 on the first
-       final layout (22.2% SLVT)
+     - 0 router markers after every route (10, 8, 7, 12 and 5 iterations)
+     - 13,120 on the final layout (96,219 cells, 22.2% SLVT)
 
 Records: `Run 1 <r01_synthesis_count.rst>`_, `Run 2 <r02_first_placement.rst>`_,
 `Run 3 <r03_scan_enable_budget.rst>`_, `Run 4 <r04_placement_met.rst>`_,

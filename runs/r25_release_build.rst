@@ -1,5 +1,5 @@
 =====================================================================
-Run 25: the release build of the mended design, to a first sign-off
+Run 25: the release build of the mended design, release 1.0.1
 =====================================================================
 
 This run is the release build of the RTL frozen at commit 753cf33 with the
@@ -13,8 +13,9 @@ the ECO while the router still held markers; the clone was moved to each
 of them with ``git pull``, and ``make`` went on from the
 stages that their content stamps left up to date. Neither commit changes an
 input of synthesis, placement or the tree. A later session moved it to
-14dd9ba for the second ECO round and the first sign-off run, and to
-ffc6f88 for the slew split that the sign-off run called for.
+14dd9ba for the second ECO round and the first sign-off run, to ffc6f88
+for the slew split that the sign-off run called for, to a573c6b for the
+hold repair after it, and to d397e49 for the release run.
 
 Synthesis to the tree
 =====================
@@ -336,6 +337,85 @@ took setup to +4.6 ps; hold stayed at -6.3 ps, since no swap slows the
 scan path. Swapping the four copies to SLVT instead made setup -14.5 ps and
 left hold as it was.
 
+The hold repair and the second threshold swaps
+===============================================
+
+Commit a573c6b adds the stage ``eco-hold`` (``flow/eco_hold.tcl``) after
+the split and makes the threshold swaps swap the driver of each net with a
+load over the slew limit to SLVT first. The clone was moved to it, and
+``make signoff RECORD=1`` found the split up to date and ran the hold
+repair (3,106 s): ``repair_timing -hold`` at a 3 ps margin on the split's
+extraction inserted 5 hold buffers, and 16 nets were routed again (10 of
+the repair's, ``clk``, ``pclk`` and 14 with a kept wire ending on a worker
+edge, some counted twice). Its router left 229, 145, 144, 3 and no marker
+(45 min, 646,076 um)::
+
+   slew split: setup WNS -8.8 ps, TNS -94.6 ps at slow; hold WNS -6.3 ps, TNS -13.0 ps at fast; 5 slew misses
+   after the hold repair, estimated: setup WNS -8.8 ps, TNS -94.6 ps at slow; hold WNS 3.3 ps, TNS 0.0 ps at fast; 5 slew misses
+   after the hold repair, extracted: setup WNS -8.2 ps, TNS -84.3 ps at slow; hold WNS 3.2 ps, TNS 0.0 ps at fast; 5 slew misses
+
+The threshold swaps (125 s) swapped ``u_dir/wire67548`` to SLVT, which
+left no pin over the slew limit, and 64 cells of the failing paths in one
+round::
+
+   threshold swaps: 64 cells; setup WNS 4.1 ps at slow, hold WNS 3.2 ps at fast; 0 slew misses
+
+Sign-off of the final layout
+============================
+
+The final stage, the GDS and the views followed, and the views' load check
+passed (the views are listed in *mainmast-twu hand-off*). ``make signoff
+RECORD=1`` at a573c6b then gave::
+
+   SIGNOFF PASS twu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passed: the scan shift through all eight chains
+(1,572 or 1,573 flops on ``clk``, 89 on ``pclk``), the four-state reset
+run, the latency assertions, the floorplan check (59.52% of the L, 22.2%
+SLVT), the SRAM clock report and both self-tests. The figures, from
+``build/signoff/twu/report.json``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Figure
+   * - setup at SS
+     - +4.1 ps in ``func``, +164.3 ps in ``shift``
+   * - hold
+     - +3.2 ps at FF, +16.1 ps at TT, +20.6 ps at SS, in both modes
+   * - port skew at the port registers of ``clk``
+     - 26.1, 26.0 and 26.6 ps at SS, TT and FF (at most 44.45)
+   * - clock slew at TT
+     - 49.6 ps, no pin over 60
+   * - slew and capacitance
+     - no pin over; worst slew 319.0 ps at FF and 315.0 ps at SS
+   * - router markers, opens, shorts, drc, lvs
+     - none
+   * - IR drop
+     - 1.20% on VDD, 1.25% on VSS
+   * - power on the workload at TT
+     - 79.8 mW; standard cells 38.3 mW (clock network 11.2, registers
+       12.7, other logic 14.4)
+   * - cells and wire
+     - 96,219 placed standard cells, 13,120 um2; 646,076 um of wire
+
+The file that the record check wrote was committed as ``runs/signoff.csv``
+in d397e49, the clone was moved to it, and ``signoff run signoff/twu.toml
+--release --out build/signoff/release -j 8`` on the same layout gave::
+
+   PASS  record       40 of 40 items passed, 0 s
+   SIGNOFF PASS twu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0.1 is commit d397e49.
+
+The final layout from its GDS (``$PYTHON_EXE scripts/gds_picture.py
+build/flow/6_final.gds build/flow/6_final.def runs/r25_final.png``):
+
+.. image:: r25_final.png
+   :width: 640
+
 What this run shows
 ===================
 
@@ -346,27 +426,13 @@ What this run shows
   directory's part of the die, which the router found the hardest to
   route: 4,500 of 7,019 markers after its iteration 2, 188 of 221 slew
   misses, and each of the 20 worst setup endpoints before and after the
-  first round. The placement of run 24's fix has less wire than the builds
-  of the flow before it (474,399 um legalised, against 556,387 to 558,548
-  um in run 24's other builds); how densely it packs the directory against
-  run 21's layout was not measured.
-* The second ECO round and the threshold swaps met setup (+5.1 ps) and
-  hold (+7.6 ps), and a whole sign-off run passed every item but three:
-  46 slew misses, 14 clock pins over 60 ps at TT and the reset crossings
-  in the shift mode, all three mended or listed in commit ffc6f88.
-* The slew split cleared the clock pins and 41 of the 46 slew misses, but
-  routing the set-clock nets that feed its copies of the clock buffers
-  again made them slower, and three scan inputs in the directory lost
-  hold (-6.3 ps). The flow has no stage after the split that repairs
-  hold: a split must leave the nets above the copied buffer as they are,
-  or be followed by a hold repair that routes. A trial showed that one
-  threshold swap clears the five slew misses left and that the swaps meet
-  setup (+4.6 ps).
-* Commit a573c6b adds the stage ``eco-hold`` after the split: on the
-  split's database, with its routing left out, it inserted 5 hold buffers
-  (+3.3 ps estimated) and listed 10 nets to route again, and the threshold
-  swaps now swap the drivers of nets over the slew limit first (in a trial
-  on the split's database, one driver, which cleared the five misses).
-* Not done: a layout that passes the threshold swaps, the final stage of
-  it, ``make signoff`` on it and ``signoff run --release``. The figures of
-  the first sign-off run are of a layout that failed it.
+  first round.
+* The second ECO round and the threshold swaps meet timing, but leave long
+  nets of the directory over both slew limits, which ``repair_design``
+  does not buffer on the extraction. The slew split mends them; the clock
+  routes that it changes move two set clocks by up to 19.2 ps, which the
+  hold repair after it covers.
+* The final layout signs off in ``make signoff`` and in ``signoff run
+  --release``, with the shift mode timing ``scan_en`` from both clocks.
+  Setup (+4.1 ps) and hold (+3.2 ps) have less margin than release 1.0's
+  (+5.4 ps, +8.1 ps).
