@@ -45,7 +45,7 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $b
 
 # Nets on the router markers that the routed design was left with
 # The routing stage's router can end with markers that its last iterations
-# no longer change: in run 25 the same 22 stood from its sixth iteration on,
+# no longer change: in run 25 the same 22 stood after its iterations 7 and 8,
 # in the directory's set clock gates and logic and on two fill_tdata pins.
 # The ECO routes those nets again with the changed ones, whatever the
 # timing. The report is the one that the router of the database read here

@@ -5,7 +5,7 @@
 # enable pins. When repair_design buffers such a net ahead of part of its
 # loads and a clock gate's pin is among them, it stops with RSZ-3006 instead
 # of leaving that load out. Run 25's routing stage stopped so on the global
-# routes, on a net of the scan_en tree that fed 45 scan flops' SE pins and
+# routes, on a net of the scan_en tree that fed 44 scan flops' SE pins and
 # the SE pins of 12 of the directory's set clock gates 30 um away.
 #
 # repair_design skips every net that a clock pin drives, so it never

@@ -127,8 +127,8 @@ stood from the sixth iteration on, which is one iteration early: there were
 24 after it. The comment in ``flow/repair_design_kept.tcl`` counts 45 scan
 flops on ``net63806``, where there are 44. Both files are inputs of the
 routing or ECO stages, whose content stamps a change of a comment would
-void, so the two comments stay as they are until this build's stages are
-done or rerun for another reason.
+void, so the two comments stayed as they were through this build, and
+were corrected once release 1.0.1 had been signed off.
 
 The routed design, extracted (``5_route.txt``)::
 
