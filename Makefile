@@ -103,7 +103,7 @@ eco2: eco
 
 # Move the far loads of nets over the slew limit to new buffers
 eco-slew: eco2
-	@$(STAGE) eco-slew $(FLOW_DIR)/5_eco_slew.odb $(FLOW_DIR)/5_eco2.odb $(ECO2_DIR)/5_eco.spef flow/eco_slew.tcl flow/eco_route.tcl flow/route_settings.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
+	@$(STAGE) eco-slew $(FLOW_DIR)/5_eco_slew.odb $(FLOW_DIR)/5_eco2.odb $(ECO2_DIR)/5_eco.spef flow/eco_slew.tcl flow/eco_route.tcl flow/eco_cells.tcl flow/route_settings.tcl flow/rc.tcl $(BACKEND_SCRIPTS) -- \
 		$(OPENROAD) flow/eco_slew.tcl
 
 # Buffer the hold misses that the split left

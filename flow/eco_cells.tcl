@@ -1,8 +1,7 @@
-# Procedures of the ECO stages after the slew split
+# Procedures of the ECO stages from the slew split on
 #
-# flow/eco.tcl holds the steps of the first three inline, and
-# flow/eco_slew.tcl a copy of the last; both are inputs of stamped stages,
-# whose content stamps a change of them would void.
+# flow/eco.tcl holds the steps of the first three inline; making it use
+# them changes both ECO rounds, which have not been run so.
 
 # Note a cell's master, place and nets
 # A pin swap or a split net changes a cell's nets and not its master or

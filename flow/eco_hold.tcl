@@ -59,7 +59,8 @@ if {[worst_slack -scene fast -min] >= 0} {
 }
 
 # Buffer the paths that miss hold or come within hold_margin of it
-# repair_timing keeps setup met while it repairs hold.
+# repair_timing leaves setup no worse while it repairs hold; the threshold
+# swaps after this stage meet it.
 set hold_margin 3
 set records [eco_cell_records]
 global_route -start_incremental

@@ -27,6 +27,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $::env(TWU_ROOT)/flow/corners.tcl
 source $::env(TWU_ROOT)/flow/reports.tcl
 source $::env(TWU_ROOT)/flow/eco_route.tcl
+source $::env(TWU_ROOT)/flow/eco_cells.tcl
 read_db $build/5_eco2.odb
 set ::clock_tree_built 1
 read_sdc $::env(TWU_ROOT)/flow/twu_backend.sdc
@@ -57,28 +58,8 @@ proc report_slack {label} {
   return $line
 }
 
-# Read the pins over the slew limit
-# Every line of the report is one of its header lines or a pin over the
-# limit; any other line stops the stage.
-proc slew_misses {path} {
-  report_check_types -max_slew -violators > $path
-  set pins {}
-  set report [open $path]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-    } elseif {$line ne "" && $line ne "max slew" && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
-              && ![regexp {^-+$} $line]} {
-      close $report
-      error "unparsed line in $path: $line"
-    }
-  }
-  close $report
-  return $pins
-}
-
 set before [report_slack "second ECO round"]
-set miss_pins [slew_misses $build/reports/5_eco_slew_before.txt]
+set miss_pins [eco_slew_misses $build/reports/5_eco_slew_before.txt]
 if {[llength $miss_pins] != [sta::max_slew_violation_count]} {
   error "[llength $miss_pins] pins in the slew report, [sta::max_slew_violation_count] slew misses counted"
 }
@@ -273,7 +254,7 @@ foreach buffer $clock_buffers {
 }
 set result [eco_route $build 5_eco_slew $changed_nets]
 set after [report_slack "after the split, extracted"]
-set miss_after [slew_misses $build/reports/5_eco_slew_after.txt]
+set miss_after [eco_slew_misses $build/reports/5_eco_slew_after.txt]
 set clock_after 0
 set clock_worst 0.0
 foreach pin [clock_slews] {
